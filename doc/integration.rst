@@ -25,20 +25,24 @@ Clocks and resets
    * - ``reg_clk``
      - 100 MHz (10 ns), the register bus clock, asynchronous to ``clk``
    * - ``rst_n``
-     - the fabric's AXI reset for this port, active low, asserted
-       asynchronously
+     - the fabric's AXI reset for this port, active low, at any time
+       relative to ``clk``
    * - ``reg_rst_n``
-     - the register bus reset, active low, asserted asynchronously
+     - the register bus reset, active low, at any time relative to
+       ``reg_clk``
    * - ``dfi_init_complete``
      - from the PHY, 1 once the PHY and DRAM are initialized
    * - ``scan_en``, ``scan_mode``
      - 0 in functional use
 
-Both resets are released through synchronizers inside the block, so you may
-release them at any time and in either order. At power-up, assert both with
-both clocks running, hold ``rst_n`` low for at least 20 cycles of ``clk``, let
-the PHY initialize the DRAM, and release them. Any later reset pulse must
-span at least one rising edge of its own clock. The block issues no command
+Each reset pin passes through a two-flop synchronizer into every domain that
+uses it, for assertion as well as release, so you may drive the pins at any
+time and release them in either order. A domain enters reset two edges of its
+clock after its pin falls and leaves it two edges after the pin rises. Hold
+``rst_n`` low for at least 32 cycles of ``clk`` and 3 cycles of ``reg_clk``,
+and ``reg_rst_n`` for at least 3 cycles of ``reg_clk``, at power-up and at
+every later reset. At power-up, assert both with both clocks running, let the
+PHY initialize the DRAM, and release them. The block issues no command
 until ``dfi_init_complete`` is 1, and then runs its start-up sequence (PREA
 and an MRW to every bank). The PHY must keep ``dfi_init_complete`` at 1 from
 then on, except across a controller reset. Retraining that takes the channel
@@ -49,7 +53,8 @@ device at 888.9 MHz. The start-up sequence after every controller reset runs
 with these defaults, so a DRAM that needs longer times than the defaults
 cannot be used with this block. Shorter times may be programmed through the
 register port once STATUS shows the controller idle. WL must stay between 4
-and 16, and a tRFC above 255 is not covered across a controller reset.
+and 16 and RL at 2 or more, and a tRFC above 255 is not covered across a
+controller reset.
 
 
 Pins and outlines
@@ -145,12 +150,11 @@ block's port registers with the latency given in the hand-off Liberty, not to
 the ``clk`` pin. Drivers and loads are assumed as BUFx2_ASAP7_75t_R and 5 fF
 on every port.
 
-``rst_n`` reaches the AXI ready and valid outputs through a gate, so those
-outputs fall as soon as ``rst_n`` falls. ``reg_ack`` is gated by ``rst_n`` in
-the same way and can fall at any time within a ``reg_clk`` cycle when a
-controller reset comes during an acknowledge. Sample ``reg_ack`` in the
-register bus master through a synchronizer, or reset the master with
-``rst_n``.
+Every output changes only just after a rising edge of its own clock, also
+across resets. The AXI ready and valid outputs fall at the edge at which the
+``clk`` domain enters reset, and ``reg_ack`` at the edge of ``reg_clk`` at
+which the register port sees either reset, so the register bus master can
+sample ``reg_ack`` as an ordinary synchronous input.
 
 
 The AXI port
@@ -162,6 +166,18 @@ which at most 4 may still wait for W beats, and it holds back with its ready
 outputs at those limits. B comes 4 cycles after a write's last W beat at the
 earliest, before the data reaches the DRAM. The limits and forms are given in
 *lpddr6_mc interface*, section AXI transactions.
+
+
+The DFI port
+============
+
+Both subchannels share one read latency, the RL register. The PHY must return
+the read data of both at that latency, aligned to ``clk``, so that
+``dfiN_rddata_valid`` of subchannel N rises exactly RL cycles after its RD or
+MRL. If the PHY deskews its two halves by different amounts, it must even out
+the difference itself. The block completes at most one read burst a cycle,
+and the subchannels' command phases keep their bursts apart only when both
+return at RL.
 
 
 The metadata aperture
@@ -202,14 +218,17 @@ requests that the block holds. For the fabric this means:
 * Every outstanding read and write of the slice is dropped without a
   response, and writes that already had an OKAY on B may not have reached the
   DRAM. Reset the fabric's AXI master for this port with the same ``rst_n``.
-* The ready and valid outputs are low while ``rst_n`` is low. New requests
-  are taken a few cycles after release and are served after the start-up
-  sequence.
+* The block can still accept requests at the first two edges of ``clk``
+  after ``rst_n`` falls, and loses them with the others. The ready and valid
+  outputs are low from the second of those edges until the ``clk`` domain
+  leaves reset, two edges after ``rst_n`` rises. New requests are taken a few
+  cycles after that and are served after the start-up sequence.
 * The timing registers and counters return to their defaults.
 
 For the PHY:
 
-* Keep the PHY running and ``dfi_init_complete`` at 1. The block still sends
+* Keep the PHY running and ``dfi_init_complete`` at 1. Commands can still go
+  out in the first two cycles after ``rst_n`` falls. The block still sends
   the write data of commands it issued before the reset, and drops the read
   data of such commands.
 * After the reset the block waits for the DRAM's timing rules, then sends
@@ -246,7 +265,7 @@ Scan
 The block has 16 scan chains of mux-D flops, one clock domain a chain. Chains
 0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``. In shift mode
 (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns. Chains 0 to 14
-hold 762 or 763 flops each and chain 15 holds 76, so a full load takes 763
+hold 762 or 763 flops each and chain 15 holds 80, so a full load takes 763
 shift cycles. ``scan_mode`` = 1 takes both resets straight from
 their pins.
 

@@ -761,6 +761,12 @@ it comes with beat 0 when z < 8 and with beat 1 otherwise. Whether a RD
 returns zeros on R is decided by that bit alone, never by the controller's own
 copy of the marks.
 
+RL is one register for both subchannels. The PHY must return the data of both
+subchannels at that one latency, aligned to ``clk``, so ``dfiN_rddata_valid``
+of subchannel N rises exactly RL cycles after its RD or MRL. The block
+completes at most one read burst a cycle, and the phase rule keeps the two
+subchannels' bursts in different cycles only because both return at RL.
+
 Read data beats that arrive while no RD or MRL is outstanding are dropped.
 
 Start-up sequence
@@ -893,8 +899,9 @@ Limits
    * - RD to PRE of the bank
      - at least 8 cycles whatever tRTP is, so that waiting row hits go first
    * - RL
-     - at most 8 RD and MRL in flight per subchannel, counted from the command
-       to its beat 1, so an RL above about 13 lowers the read rate
+     - at least 2. At most 8 RD and MRL are in flight per subchannel, counted
+       from the command to its beat 1, so an RL above about 13 lowers the
+       read rate.
    * - rules across a controller reset
      - covered up to 255 cycles, because every timer starts at 255 after the
        reset. A tRFC above 255 that was programmed before the reset is not
@@ -1020,22 +1027,46 @@ therefore be missing from the value read.
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. A domain is in reset from the fall of its reset pin until its
-synchronizer releases it, two edges of its clock after the pin rises. No port
-accepts a transfer while the logic behind it is in reset.
+Each reset pin passes through a two-flop synchronizer into every domain that
+uses it, so a reset is asserted and released synchronously. A domain enters
+reset at the second rising edge of its clock at which its pin is sampled 0,
+and leaves it at the second rising edge at which the pin is sampled 1. Every
+output changes only just after a rising edge of its own clock, also when a
+reset pin falls or rises between edges. No port accepts a transfer while the
+logic behind it is in reset. With ``scan_mode`` = 1 each domain takes its
+reset straight from its pin instead.
 
-A reset pulse must span at least one rising edge of its own clock (``clk``
-for ``rst_n``, ``reg_clk`` for ``reg_rst_n``). At power-up you assert both
-resets, with both clocks running, and may release them in either order.
-``rst_n`` must then stay low for at least 20 cycles of ``clk``, because the
-write data pipeline is not reset and needs that long to drive
-``dfiN_wrdata_en`` to a known 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin
+     - Minimum low time
+   * - ``rst_n``
+     - 32 cycles of ``clk`` and 3 cycles of ``reg_clk``
+   * - ``reg_rst_n``
+     - 3 cycles of ``reg_clk``
+
+Three cycles of ``reg_clk`` let the ``reg_clk`` synchronizer sample the pin
+low at two edges whatever the phase of the pin. ``rst_n`` needs longer in
+``clk`` because the write data pipeline is not reset. At power-up it needs 20
+cycles from the fall of ``rst_n`` to drive ``dfiN_wrdata_en`` to a known 0,
+two of them for the synchronizer. The minimum reset width also covers the
+longest write data phase, so no write buffer slot in use is handed out again
+after the reset. At power-up you assert both resets, with both clocks running,
+and may release them in either order.
+
+A handshake can still take place at the first two edges of ``clk`` that sample
+``rst_n`` 0, because the domain enters reset only at the second of them. A
+request accepted at those edges is lost with the reset, as are the requests
+that the block already holds.
 
 Controller reset alone
 ----------------------
 
-This is ``rst_n`` low with ``reg_rst_n`` high.
+This is ``rst_n`` low with ``reg_rst_n`` high. A command issued up to the
+first cycle in which the ``clk`` domain is in reset counts as issued before
+the reset.
 
 .. list-table::
    :header-rows: 1
@@ -1045,26 +1076,28 @@ This is ``rst_n`` low with ``reg_rst_n`` high.
      - Behaviour
    * - AXI
      - Every ready output and ``axi_bvalid`` and ``axi_rvalid`` are 0 in every
-       cycle in which ``rst_n`` is 0, and the ready outputs stay 0 until the
-       domain leaves reset. Requests held in the block are lost without a
-       response. This includes writes that have already had their B, whose
-       data may or may not have reached the DRAM.
+       cycle in which the ``clk`` domain is in reset. Requests held in the
+       block are lost without a response. This includes writes that have
+       already had their B, whose data may or may not have reached the DRAM.
    * - DFI commands
-     - No command is issued in a cycle that begins while ``rst_n`` is 0, or
-       before the start-up sequence. A command issued before the reset counts
-       as issued, and the sequences it belonged to are dropped.
+     - A command can still go out in the cycles that begin at the first and
+       the second edge at which ``rst_n`` is sampled 0. After them no command
+       is issued until the start-up sequence. A command issued before the
+       reset counts as issued, and the sequences it belonged to are dropped.
    * - DFI write data
      - The data beats of every WR and MWR issued before the reset go out in
-       their cycles with their data and masks, also while ``rst_n`` is 0.
+       their cycles, at the WL with which the command was issued, with their
+       data and masks, also while the domain is in reset.
    * - DFI read data
      - Read beats of commands issued before the reset are ignored.
    * - Register port
-     - ``reg_ack`` is 0 while the ``clk`` domain is in reset, and an
-       acknowledge in flight is discarded. ``reg_ack`` is gated by ``rst_n``
-       itself, so it can fall at any time within a ``reg_clk`` cycle. An
-       access cut by the reset is carried out once more after the reset if
-       ``reg_req`` is still 1, after the registers have returned to their
-       reset values, and then acknowledged.
+     - ``reg_ack`` is 0 while the controller reset, synchronized into
+       ``reg_clk``, is asserted. That is from the second rising edge of
+       ``reg_clk`` at which ``rst_n`` is sampled 0 until the second at which
+       it is sampled 1. An acknowledge in flight is discarded. An access cut
+       by the reset is carried out once more after the reset if ``reg_req``
+       is still 1, after the registers have returned to their reset values,
+       and then acknowledged.
    * - Registers
      - Every register returns to its reset value.
 

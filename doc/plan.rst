@@ -174,9 +174,13 @@ holds, and all banks start with valid clear.
 Shadow port
 ===========
 
-The shadow macro has one port. Each user reserves its cycles when its command
-is picked, and a command is not picked where its cycles would meet a
-reservation.
+The shadow macro has one port. Every cycle in which a command will use it is
+fixed when the command is issued, and the scheduler keeps these cycles as
+reservations, for MRL data in the same bookkeeping as for ACT, aperture
+reads and MWR. A command issues only if all of its shadow cycles are free.
+The reservations load from the DFI command register, a cycle after the pick,
+to keep them out of the pick loop, so the pick also checks the command still
+in that register.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +191,11 @@ reservation.
      - Rule
    * - MRL data
      - one write
-     - in cycle c + RL + 2 for an MRL in cycle c, from the subchannel's
-       capture registers, with first claim on the port
+     - in cycle c + RL + 2 for an MRL in cycle c, straight from the
+       subchannel's capture registers, reserved when the MRL is issued
    * - ACT
-     - one read, and one write two cycles later if the bank's write-back is
-       armed
+     - one read, and one write two cycles later, reserved even when the
+       bank's write-back is not armed
      - the read is in the ACT's DFI cycle. The write-back marks are merged
        into the image as it is read, the merged image is written back, and
        the ACT takes its open-row marks from the merged image, also when it
@@ -212,14 +216,27 @@ aperture read or MWR), never in a free cycle. An MRL drops it, because the
 DRAM register already holds those marks, MRW saves them, and the old entry is
 loaded again by MRL before any later use.
 
-MRL data cannot wait, because the read lanes deliver it at RL. MRL is a data
-command under the phase rule, so the two subchannels never complete a burst
-in the same cycle and the capture registers hold the data until its write.
+MRL data is never held or delayed, because the read lanes deliver it at RL.
+It is written in the cycle after its second beat, while the capture registers
+still hold both beats, and the next burst of the subchannel reaches them only
+a cycle later. MRL is a data command under the phase rule, and both
+subchannels return data at the same RL, so the two never complete a burst in
+the same cycle. An ACT or aperture read is not picked where its read or its
+write-back would meet a reserved MRL write, an MWR is not picked where its
+read or its final write would, and an MRL is not picked where its write would
+meet an MWR's final write. An ACT picked while an MRL is still in the
+command register is not checked against it, which is safe because the
+interface asks for an RL of 2 or more.
 ACT and aperture reads take the cycle between their subchannel's data slots,
 so the reads of the two subchannels fall in different cycles. No ACT or
 aperture read goes out two cycles after another, because that cycle belongs
 to the first one's write-back, and none goes out from the pick of an MWR
 until its image is written, WL + 3 cycles in all.
+
+The arbiter in front of the macro still gives MRL data the port and drops a
+read that meets it. The reservations keep that from happening, and an
+assertion in ``metadata_shadow`` checks in every simulation that MRL data, a
+read, a write-back and an MWR's final write never share a cycle.
 
 The port serves one ACT or aperture read every two cycles, which matches the
 8 ACTs in 16 cycles that tFAW allows over both subchannels. A tag change
@@ -448,22 +465,37 @@ guards them passes its synchronizer. Those buses get a maximum delay of one
 ``clk`` period, ignoring clock latency, with no hold check. This is shorter
 than the two synchronizer stages that follow.
 
-``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
-a two-flop reset synchronizer in their own domain. The controller reset is
-also synchronized into ``reg_clk``, so that ``reg_ack`` is held low and an
-acknowledge in flight is discarded while the controller is in reset. The
-register port's ``clk`` side takes its reset from the ``reg_clk`` domain's
-synchronized reset through a second synchronizer, a reset bridge, and not
-from the ``reg_rst_n`` pin. It therefore leaves reset two ``clk`` edges after
-the ``reg_clk`` domain has cleared its request flop, and the request
-synchronizer never carries an unknown level into an access. An access cut by
-either reset is done once more when ``reg_req`` is still high after it.
+Each reset pin enters each domain that uses it through a ``reset_sync``, two
+flops with no asynchronous clear, and the domain's ``reset`` is the second
+flop's output. Assertion and release are therefore both synchronous, and the
+synchronized reset is an ordinary timed path in its domain. An asynchronous
+assertion would reach the thousands of synchronous-reset flops across some
+330 um at different times, so a queue entry could lose its bank while keeping
+its valid, or the DFI command register could change in the middle of a
+write's data phase. With ``scan_mode`` = 1 each synchronizer passes its pin
+straight through, so that the tester controls every reset.
+
+The controller reset is also synchronized into ``reg_clk``, so that
+``reg_ack`` is held low and an acknowledge in flight is discarded while the
+controller is in reset. The register port's ``clk`` side takes its reset from
+the ``reg_clk`` domain's synchronized reset through a second synchronizer, a
+reset bridge, and not from the ``reg_rst_n`` pin. It therefore leaves reset
+two ``clk`` edges after the ``reg_clk`` domain has cleared its request flop,
+and the request synchronizer never carries an unknown level into an access.
+An access cut by either reset is done once more when ``reg_req`` is still
+high after it.
 
 The rest of the logic uses synchronous reset, because ASAP7 scan flops have no
-reset pin. The AXI ready outputs and ``axi_bvalid`` and ``axi_rvalid`` are
-gated by ``rst_n`` itself, since a synchronous reset would leave them high for
-the first edge after ``rst_n`` falls. ``reg_ack`` is gated by both reset pins
-in the same way.
+reset pin. A flop with a synchronous reset clears one edge after its domain
+enters reset, so the AXI ready outputs and ``axi_bvalid`` and ``axi_rvalid``
+are gated by the second flop of the ``clk`` synchronizer, and ``reg_ack`` by
+the second flops of both synchronizers in ``reg_clk``. The gates take the flop
+itself (``port_reset``) and not the domain's ``reset`` behind the
+``scan_mode`` bypass, so that neither a pin nor ``scan_mode`` reaches an
+output. Each output is then 0 in the first cycle of a reset, and like every
+other output it changes only just after an edge of its own clock. Until the
+domain enters reset, two edges after the pin falls, the ports can still accept
+requests, and those requests are lost with the reset.
 
 The clock enters at the centre of the north edge, about 176 um from either
 end of the core, and a tree built for the ``clk`` registers is expected near
@@ -476,14 +508,26 @@ would break setup into the macros.
 
 A controller reset leaves the DRAM busy and may leave dirty registers. Every
 bank and subchannel timer therefore starts at 255 cycles, which covers every
-rule at the defaults but not a tRFC above 255 programmed before the reset.
-The write data path keeps sending the data phases of commands issued before
-the reset, because its delay line and enables are not reset. For the same
-reason ``rst_n`` must be held low for at least 20 cycles at power-up, until
-the delay line has shifted in known zeros. Read data arriving for commands
-from before the reset is dropped, because no command is in flight, and the
-start-up sequence follows. Requests queued at the reset are lost, as the
-interface states.
+rule at the defaults but not a tRFC above 255 programmed before the reset. The
+write data path keeps sending the data phases of commands issued before the
+reset, because its delay line and enables are not reset. The last command can
+go out in the first cycle of the reset, from the pick of the cycle before. The
+delay line's tap holds its value while the domain is in reset, so these phases
+keep the WL they were issued with although the register returns to its
+default, and the tap takes the default at the end of cycle 0. Read data
+arriving for commands from before the reset is dropped, because no command is
+in flight, and the start-up sequence follows. Requests queued at the reset are
+lost, as the interface states.
+
+At power-up the write data path needs 20 cycles from the fall of ``rst_n``,
+two of them in the synchronizer, to drive ``dfiN_wrdata_en`` to a known 0. The
+interface's minimum of 32 cycles also covers the longest data phase. A WR
+issued in the first cycle of the reset reads the last half of its burst from
+the write buffer WL - 1 cycles later, 15 at most. Cycle 0 comes at least 31
+cycles after that first cycle, and the first W beat after the reset is written
+into the buffer at the end of cycle 5 at the earliest, so no buffer slot still
+in use is written again. Releases from such data phases find their entries no
+longer issued and free nothing.
 
 
 Clock gating and scan
@@ -511,11 +555,11 @@ location after global placement.
      - 762 or 763 each
    * - 15
      - ``reg_clk``
-     - 76
+     - 80
 
-That is 11,507 scan flops. The 8 flops of the four reset synchronizers have
-an asynchronous clear, which ASAP7 scan flops lack, so they stay out of the
-chains, and ``scan_mode`` bypasses them (the reset is then taken straight from
+That is 11,515 scan flops, every flop of the block. The 8 flops of the four
+reset synchronizers have no clear, so they are swapped and stitched like the
+others, and ``scan_mode`` bypasses them (the reset is then taken straight from
 the pin). The two flops of every bit synchronizer stand next to each other
 in their chain, so no chain ends on the first stage of a synchronizer.
 ``scan_en`` reaches the scan flops through a buffer tree. A load of the
@@ -890,8 +934,11 @@ for a macro's clock-to-output with its derate:
   no add spans 32 bits. A read takes the low half sampled at the access and
   the high half a cycle later, which gives the exact count of one cycle.
 
-The path from ``rst_n`` to the gated AXI outputs is combinational and gets a
-maximum delay with a written reason in the constraints.
+The gates on the AXI ready and valid outputs are driven by the second flop of
+the ``clk`` reset synchronizer, which also drives every synchronous reset of
+the domain through the ``scan_mode`` bypass. The path from that flop to the
+ports is an ordinary register-to-output path under the 560 ps budget, and
+synthesis estimates 76 ps of slack on it.
 
 
 Verification
@@ -1144,8 +1191,9 @@ Wrappers
      - two flops
      - single-bit level crossing
    * - ``reset_sync``
-     - two flops with asynchronous clear
-     - asserts at once, releases after two edges, bypassed by ``scan_mode``
+     - two flops
+     - asserts and releases at the second edge that samples the pin, bypassed
+       by ``scan_mode``
 
 The kit macro inside each SRAM wrapper is named ``u_macro``. The floorplan
 scripts find the macros by these instance names, which must not change:

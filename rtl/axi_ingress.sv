@@ -7,7 +7,7 @@ module axi_ingress
 ) (
   input  logic         clk,
   input  logic         reset,
-  input  logic         rst_n_pin,
+  input  logic         port_reset,
   input  logic         scan_en,
 
   input  logic [7:0]   axi_awid,
@@ -99,8 +99,10 @@ module axi_ingress
   logic [2:0]  ar_port_size;
   logic [1:0]  ar_port_burst;
 
+  // Gate every ready and valid output with the synchronized reset
+  // Their flops clear only at the edge after the reset rises, and the gate keeps them low in that first cycle.
   assign ar_handshake = axi_arvalid & ar_ready;
-  assign axi_arready = ar_ready & rst_n_pin;
+  assign axi_arready = ar_ready & ~port_reset;
 
   // Capture AR at the port
   always_ff @(posedge clk) begin
@@ -163,7 +165,7 @@ module axi_ingress
   logic [1:0]  aw_port_response;
 
   assign aw_handshake = axi_awvalid & aw_ready;
-  assign axi_awready = aw_ready & rst_n_pin;
+  assign axi_awready = aw_ready & ~port_reset;
 
   // Capture AW at the port
   always_ff @(posedge clk) begin
@@ -309,7 +311,7 @@ module axi_ingress
   logic w_last_now;
   logic w_data_clk;
 
-  assign axi_wready = w_ready & rst_n_pin;
+  assign axi_wready = w_ready & ~port_reset;
   assign w_handshake = axi_wvalid & w_ready;
 
   // End good writes on their second beat and error writes on wlast
@@ -469,6 +471,6 @@ module axi_ingress
     end
   end
 
-  assign axi_bvalid = b_valid & rst_n_pin;
+  assign axi_bvalid = b_valid & ~port_reset;
 
 endmodule

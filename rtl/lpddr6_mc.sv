@@ -84,20 +84,24 @@ module lpddr6_mc
 
   // Synchronize resets
   logic reset;
+  logic port_reset;
   logic reg_reset;
+  logic reg_port_reset;
 
   reset_sync u_clk_reset (
     .clk        (clk),
     .reset_n_in (rst_n),
     .scan_mode  (scan_mode),
-    .reset      (reset)
+    .reset      (reset),
+    .port_reset (port_reset)
   );
 
   reset_sync u_reg_reset (
     .clk        (reg_clk),
     .reset_n_in (reg_rst_n),
     .scan_mode  (scan_mode),
-    .reset      (reg_reset)
+    .reset      (reg_reset),
+    .port_reset (reg_port_reset)
   );
 
   // Accept and map requests
@@ -126,7 +130,7 @@ module lpddr6_mc
   ) u_axi_ingress (
     .clk             (clk),
     .reset           (reset),
-    .rst_n_pin       (rst_n),
+    .port_reset      (port_reset),
     .scan_en         (scan_en),
     .axi_awid        (axi_awid),
     .axi_awaddr      (axi_awaddr),
@@ -564,6 +568,7 @@ module lpddr6_mc
 
   write_datapath u_write_datapath (
     .clk              (clk),
+    .reset            (reset),
     .timing           (timing),
     .wbuf_write       (wbuf_write),
     .wbuf_address     (wbuf_address),
@@ -605,8 +610,8 @@ module lpddr6_mc
   ) u_read_datapath (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (port_reset),
     .scan_en         (scan_en),
-    .rst_n_pin       (rst_n),
     .rddata          ({dfi1_rddata, dfi0_rddata}),
     .rdmeta          ({dfi1_rdmeta, dfi0_rdmeta}),
     .rddata_valid    ({dfi1_rddata_valid, dfi0_rddata_valid}),
@@ -649,9 +654,9 @@ module lpddr6_mc
   register_port u_register_port (
     .reg_clk        (reg_clk),
     .reg_reset      (reg_reset),
+    .reg_port_reset (reg_port_reset),
     .clk            (clk),
     .reset          (reset),
-    .reg_rst_n_pin  (reg_rst_n),
     .rst_n_pin      (rst_n),
     .scan_mode      (scan_mode),
     .reg_req        (reg_req),

@@ -258,4 +258,10 @@ module metadata_shadow
   assign load_done = fill_valid | write_final;
   assign load_done_bank = fill_valid ? {fill_sub, fill_bank} : {write_operation.delivery.sub, write_operation.delivery.bank};
 
+  // Check that the scheduler's reservations keep every port cycle to one user
+  // The priority above would otherwise drop a read, a write-back or an MWR's final write without a trace.
+  shadow_port_one_user: assert property (@(posedge clk) disable iff (reset)
+    $onehot0({fill_valid, read_valid, write_final,
+              operation_merge_valid & operation_merge.write_back & ~operation_merge.aperture_write}));
+
 endmodule

@@ -7,8 +7,8 @@ module read_datapath
 ) (
   input  logic              clk,
   input  logic              reset,
+  input  logic              port_reset,
   input  logic              scan_en,
-  input  logic              rst_n_pin,
 
   input  logic [1:0][127:0] rddata,
   input  logic [1:0][7:0]   rdmeta,
@@ -426,8 +426,8 @@ module read_datapath
     axi_rlast <= skid_last;
   end
 
-  // Offer no beat while rst_n is low
-  assign axi_rvalid = rvalid_q & rst_n_pin;
+  // Offer no beat while the domain is in reset
+  assign axi_rvalid = rvalid_q & ~port_reset;
   assign line_done = rvalid_q & axi_rready & axi_rlast;
 
 endmodule

@@ -3,9 +3,9 @@
 module register_port (
   input  logic        reg_clk,
   input  logic        reg_reset,
+  input  logic        reg_port_reset,
   input  logic        clk,
   input  logic        reset,
-  input  logic        reg_rst_n_pin,
   input  logic        rst_n_pin,
   input  logic        scan_mode,
 
@@ -25,24 +25,29 @@ module register_port (
 
   // Bring each reset into the other domain
   logic controller_reset_in_register;
+  logic controller_port_reset;
   logic register_reset_in_controller;
 
   reset_sync u_controller_reset_sync (
     .clk        (reg_clk),
     .reset_n_in (rst_n_pin),
     .scan_mode  (scan_mode),
-    .reset      (controller_reset_in_register)
+    .reset      (controller_reset_in_register),
+    .port_reset (controller_port_reset)
   );
 
   // Release the controller side only after the register domain has left its own reset. That domain clears
   // its request flop on a reg_clk edge, up to two of them after the pin rises, and until then the request
   // synchronizer may still carry an unknown level.
+  // verilator lint_off PINCONNECTEMPTY
   reset_sync u_register_reset_sync (
     .clk        (clk),
     .reset_n_in (!reg_reset),
     .scan_mode  (scan_mode),
-    .reset      (register_reset_in_controller)
+    .reset      (register_reset_in_controller),
+    .port_reset ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // Hold both sides idle while either domain is in reset
   logic register_side_reset;
@@ -110,8 +115,8 @@ module register_port (
     end
   end
 
-  // The pins gate the acknowledge at once, before either synchronized reset has reached its flops.
-  assign reg_ack = acknowledge & reg_rst_n_pin & rst_n_pin;
+  // Hold the acknowledge low while either reset is asserted in reg_clk, also before its flop clears
+  assign reg_ack = acknowledge & ~reg_port_reset & ~controller_port_reset;
 
   // Synchronize the request and the acknowledge
   logic request_seen;

@@ -4,6 +4,7 @@ module write_datapath
   import lpddr6_mc_pkg::*;
 (
   input  logic              clk,
+  input  logic              reset,
   // verilator lint_off UNUSEDSIGNAL
   input  mc_timing_t        timing,
   // verilator lint_on UNUSEDSIGNAL
@@ -60,11 +61,15 @@ module write_datapath
   end
 
   // Decode the delay line tap
+  // The tap holds its value through a controller reset. The reset returns WL to its default, and the data
+  // phases of commands issued before it must still go out at the old WL.
   logic [DELAY_STAGES-1:0] tap;
 
   always_ff @(posedge clk) begin
-    for (int stage = 0; stage < DELAY_STAGES; stage++) begin
-      tap[stage] <= {1'b0, timing.write_latency} == 9'(stage + 4);
+    if (!reset) begin
+      for (int stage = 0; stage < DELAY_STAGES; stage++) begin
+        tap[stage] <= {1'b0, timing.write_latency} == 9'(stage + 4);
+      end
     end
   end
 

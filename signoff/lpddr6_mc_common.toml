@@ -39,34 +39,33 @@ modes = ["shift"]
 reason = "in shift mode scan_mode bypasses every reset synchronizer, so the tester drives each domain's reset straight from its pin"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_clk_reset.release_stages", "u_register_port.u_controller_reset_sync.release_stages"]
+to = ["u_clk_reset.sync_stages", "u_register_port.u_controller_reset_sync.sync_stages"]
 modes = ["func"]
-reason = "controller reset, asserted at once and released after two edges in clk and, for the register port, in reg_clk"
+reason = "controller reset pin, sampled by two flops without a clear in clk and, for the register port, in reg_clk"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["reg_rst_n"]
-to = ["u_reg_reset.release_stages", "u_register_port.u_register_reset_sync.release_stages"]
+to = ["u_reg_reset.sync_stages"]
 modes = ["func"]
-reason = "register-port reset, released after two edges in reg_clk and passed to the register port's clk side through the reset bridge"
+reason = "register-port reset pin, sampled by two flops without a clear in reg_clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_reg_reset.release_stages[1]"]
-to = ["u_register_port.u_register_reset_sync.release_stages"]
+scheme = "synchroniser"
+from = ["u_reg_reset.sync_stages[1]"]
+to = ["u_register_port.u_register_reset_sync.sync_stages"]
 modes = ["func"]
-reason = "reset bridge, in which the register domain's synchronized reset clears two clk flops that release after two clk edges"
+reason = "reset bridge, in which the register domain's synchronized reset enters the register port's clk side through two more flops"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = """Each pin also reaches its domain's synchronous resets through the scan_mode bypass of its synchronizer, \
-which is off in func but keeps a redundant pin term after synthesis. rst_n also gates the AXI valid and ready \
-outputs. A pin changes only while its domain is in reset or \
-enters it at once, because each synchronizer asserts asynchronously and releases two edges after the pin rises."""
+reason = """Each pin also reaches its domain's synchronous resets, and reg_rst_n the first flop of the reset bridge, \
+through the scan_mode bypass of its synchronizer. The bypass keeps a redundant pin term after synthesis, but \
+scan_mode is 0 in func, so that term never sets the value of a reset. No output is gated by a pin."""
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,3 +86,14 @@ from = ["u_register_port.hold_rdata"]
 to = ["u_register_port.reg_rdata"]
 modes = ["func"]
 reason = "held in clk from the capture until the request falls, and loaded into reg_rdata only when the acknowledge synchronizer's output is 1"
+
+# ports that the interface fixes or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["dfi0_wrmeta", "dfi1_wrmeta"]
+reason = "A data WR clears only its burst's mark, sent as 0 under a mask that selects that bit, and an MWR sends the register on the data lanes, so the metadata lanes carry 0 in every beat."
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, so its two low bits are ignored."
