@@ -9,7 +9,9 @@ hazards. Each finding below was shown with a failing case, and the plan
 (*lpddr6_mc plan*) and the interface (*lpddr6_mc interface*) were changed
 where a fix is given. R1 to R15 were found before any design work, F1 to F11
 while the plan was written out, and F12 to F19 by the protocol models,
-synthesis, the four-state reset simulation and the tests of the RTL.
+synthesis, the four-state reset simulation and the tests of the RTL. S1 to S5
+come from a second reading of the plan after the first layout, and each was
+then run as a test on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +99,8 @@ synthesis, the four-state reset simulation and the tests of the RTL.
      - serious
      - Each reset is also synchronized into the other domain. ``reg_ack`` is
        held low and an acknowledge in flight discarded while either domain is
-       in reset. The AXI ready outputs are gated by ``rst_n`` itself.
+       in reset. The AXI ready outputs are gated by the synchronized reset
+       (see S1).
      - ``+test=reset_controller`` and ``+test=reset_register`` (valid held
        across the reset, register accesses, an access in the first cycle
        after)
@@ -345,3 +348,72 @@ synthesis, the four-state reset simulation and the tests of the RTL.
      - The interval count restarts when the value of tREFI changes. REFAs
        already owed stay owed.
      - ``+test=refresh_tags`` (programs tREFI 600 while idle)
+   * - S1
+     - Writes are running and ``rst_n`` falls just before a ``clk`` edge. The
+       synchronizer's asynchronous clear changes its output at any point in
+       the cycle, and the reset reaches thousands of synchronous-reset flops
+       across 330 um at different times. A queue entry's bank bits clear while
+       its valid survives, and the DFI command register sends a WR to the
+       wrong burst while the DRAM is live. Outputs gated by the raw pin change
+       between edges. Timing has no arrival for the pin, and zero-delay
+       simulation resets every flop at once, so both passed.
+     - serious
+     - Each reset pin enters two flops without a clear, in its own domain and
+       in the other, so assertion and release are both synchronous and timed.
+       The AXI ready and valid outputs and ``reg_ack`` are gated from the
+       second flop. Minimum pulse: 32 ``clk`` and 3 ``reg_clk`` cycles.
+     - every run (each output changes only just after an edge of its own
+       clock), ``+test=reset_controller`` and ``+test=reset_register`` (pins
+       falling and rising between edges in mid-traffic). Failed on the old
+       RTL: ``axi_wready`` changed 0.337 ns after an edge.
+   * - S2
+     - WL 16, a WR uses write buffer slot 0 and reads it about 15 cycles
+       later. ``rst_n`` is low for 4 cycles in between, the queue is empty
+       after it, and a new write takes slot 0 and stores its beat before the
+       old data phase reads it, so the DRAM stores new data at the old
+       address.
+     - serious
+     - The minimum reset of 32 cycles outlasts the longest data phase, so no
+       slot in use is handed out again. The test found a second fault on the
+       way: the reset returned WL to its default while issued WRs were still
+       in the delay line, and their beats never went out. The delay line's
+       tap now holds through a reset.
+     - ``+test=reset_controller`` (WL 16, a WR seen on the DFI, the shortest
+       reset off the edges, a new write in the first cycle after, both lines
+       read back). Failed on the old RTL with the data phase of four WRs
+       missing.
+   * - S3
+     - After a refresh, tag misses on all banks send MRLs on both subchannels
+       in alternate cycles. Each load fills the single shadow port, and the
+       ACTs that follow reserve shadow reads, so a holding register is
+       overwritten, or an ACT loses its read and a partial write uses stale
+       marks.
+     - serious, if built as the plan said
+     - Already handled in the RTL: an MRL's shadow write cycle is reserved
+       when it issues, beside the ACT and PRE reservations, and a command
+       issues only into free cycles, so MRL data needs no holding register.
+       An assertion in the shadow requires one user of the port a cycle. It
+       holds from RL = 2, which the interface now states as a limit.
+     - ``+test=refresh_tags`` (all 32 banks miss after a refresh, with reads
+       and partial writes to marked bursts, 16 MRLs a subchannel with ACTs
+       issued while loads are due); the assertion fired with two MRL checks
+       removed
+   * - S4
+     - The subchannels' read latencies differ by one cycle, so their bursts
+       complete in the same cycle and need the return buffer's one write port
+       together. A device model with one latency hides it.
+     - minor
+     - The DFI contract states that the PHY returns both subchannels at the
+       one RL, aligned.
+     - every run (each burst starts RL after its RD or MRL, and the two
+       subchannels never complete in one cycle); seen to fail with the device
+       returning subchannel 1 a cycle late
+   * - S5
+     - The throughput figure counted AXI bytes in the best 1,024 cycles. The
+       write and return buffers (2 KiB each) can fill and drain inside the
+       window, so a DFI that moves 26.4 bytes a cycle could report 30.4.
+     - minor
+     - The figure counts the data bytes of AXI reads and writes on the DFI,
+       without MRL and MWR data. The limit stays at 30.4.
+     - ``+test=workload`` (FIGURE peak_bytes_per_cycle, 32.0 at the DFI, with
+       the AXI figure beside it, also 32.0)

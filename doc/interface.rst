@@ -1154,10 +1154,15 @@ is pending, and ``axi_rready`` is held at 1.
        ``dfiN_rddata_valid`` (cycle 0) to the cycle of the first R handshake
      - 5 cycles at most
    * - peak throughput
-     - most AXI data bytes moved (32 bytes for each R or W handshake) in any
-       1,024 consecutive cycles, divided by 1,024
+     - most data bytes of AXI reads and writes moved on the DFI (16 bytes for
+       each beat of a RD or WR, none for MRL and MWR) in any 1,024
+       consecutive cycles, divided by 1,024
      - 30.4 bytes a cycle at least
 
 The DRAM side sets the peak. Each subchannel moves one 32-byte burst every two
 cycles, so the channel moves 32 bytes a cycle, and the limit of 30.4 is 95% of
-it. The figures are measured on the testbench with the default timing.
+it. Throughput is counted at the DFI rather than at the AXI port, because the
+write and return buffers hold up to 4 KiB between the two, and filling or
+draining them inside the window would add up to 4 bytes a cycle that the DRAM
+never moved. The figures are measured on the testbench with the default
+timing.

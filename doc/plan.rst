@@ -1066,8 +1066,9 @@ built from the interface. Its twelve runs are these:
    * - Run
      - Purpose
    * - ``+test=workload``
-     - sustained sequential reads and writes, peak and sustained rate, a
-       phase of writes over freshly zeroed memory, activity for power
+     - sustained sequential reads and writes, peak rate on the DFI and on
+       AXI, sustained rate, a phase of writes over freshly zeroed memory,
+       activity for power
    * - ``+test=latency``
      - open-row read hits at both phases and a WRAP at A[5] = 1, read command
        and return latency
@@ -1081,11 +1082,20 @@ built from the interface. Its twelve runs are these:
      - requests that meet on one burst, reads and writes accepted together,
        a read then a write to one line during a write stream
    * - ``+test=refresh_tags``
-     - refresh under traffic, a change of tREFI, tag misses in every bank
+     - refresh under traffic, a change of tREFI, tag misses in every bank,
+       tag misses in all 32 banks queued during a REFA so that MRL data
+       lands while the banks' ACTs go out, with partial writes to marked
+       bursts and reads of marked and unmarked ones
    * - ``+test=reset_controller``
-     - ``rst_n`` alone in mid-traffic, an access in the first cycle after
+     - ``rst_n`` alone in mid-traffic, falling and rising between clock
+       edges while a handshake is due or ``reg_ack`` is high, a reset of
+       the minimum width, an access in the first cycle after, and with WL
+       16 a write whose WRs go out just before a minimum reset and another
+       write in the first cycle after it
    * - ``+test=reset_register``
-     - ``reg_rst_n`` alone in mid-traffic, an access in the first cycle after
+     - ``reg_rst_n`` alone in mid-traffic, falling between clock edges at
+       each stage of a read and while ``reg_ack`` is high, an access in the
+       first cycle after
    * - ``+test=register_port``
      - every register, handshake and exact counter values
    * - ``+test=errors``
@@ -1096,6 +1106,27 @@ built from the interface. Its twelve runs are these:
        fields
    * - ``+test=random``
      - random mixed requests against the scoreboard
+
+The bench follows each reset pin through a model of its two-flop synchronizer,
+so that it knows in which cycles a domain is in reset. The AXI ready outputs,
+``axi_bvalid``, ``axi_rvalid`` and ``reg_ack`` must be 0 in those cycles, and
+no command may go out after the first of them. Handshakes at the two edges
+before the domain enters reset are taken as accepted and then lost.
+
+Some checks run in every run. Every AXI and DFI output must change only at a
+rising edge of ``clk``, and ``reg_ack`` and ``reg_rdata`` only at a rising
+edge of ``reg_clk``, which catches an output gated by a reset pin that moves
+between edges. The read data of every RD and MRL must start exactly RL cycles
+after it, and no read burst of one subchannel may end in the cycle in which a
+burst of the other ends, because the return buffer has one write port.
+
+The workload run reports ``peak_bytes_per_cycle`` as the data bytes moved on
+the DFI in the best 1,024 consecutive cycles, divided by 1,024. Every beat of
+a RD on the read lanes and of a WR on the write lanes counts 16 bytes, and the
+data of MRL and MWR is left out. The older figure, the AXI bytes of R and W
+handshakes in the best window, is printed as ``axi_peak_bytes_per_cycle`` for
+comparison. It can be higher, because the write buffer fills and the return
+buffer drains inside the window.
 
 Sign-off runs the testbench on the RTL and the netlists with coverage and
 mutants, equivalence, crossings, timing in both modes at the slow and fast

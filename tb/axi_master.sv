@@ -69,7 +69,9 @@ module axi_master
 
   int writes_queued = 0;
   int writes_addressed = 0;
-  int reset_edges = 0;
+
+  // Model of the slave's reset synchronizer
+  logic [1:0] reset_stages = 2'b00;
 
   initial begin
     awid    = '0;
@@ -140,28 +142,33 @@ module axi_master
     logic ar_free;
     logic w_presenting_last;
     int   w_presenting_tie;
+    logic cycle_in_reset;
+    logic entering_reset;
 
-    reset_edges = rst_n === 1'b1 ? 0 : reset_edges + 1;
+    // Follow the slave's reset, which begins at the second edge that samples rst_n low
+    cycle_in_reset = !reset_stages[1];
+    reset_stages   = {reset_stages[0], rst_n === 1'b1};
+    entering_reset = !cycle_in_reset && !reset_stages[1];
 
     aw_free = !awvalid;
-    if (awvalid && awready === 1'b1 && reset_edges == 0) begin
+    if (awvalid && awready === 1'b1 && !cycle_in_reset) begin
       void'(aw_queue.pop_front());
       writes_addressed++;
       aw_free = 1'b1;
     end
     w_free = !wvalid;
-    if (wvalid && wready === 1'b1 && reset_edges == 0) begin
+    if (wvalid && wready === 1'b1 && !cycle_in_reset) begin
       void'(w_queue.pop_front());
       w_free = 1'b1;
     end
     ar_free = !arvalid;
-    if (arvalid && arready === 1'b1 && reset_edges == 0) begin
+    if (arvalid && arready === 1'b1 && !cycle_in_reset) begin
       void'(ar_queue.pop_front());
       ar_free = 1'b1;
     end
 
     // Beats of a lost write are withdrawn even though their valid is up, since no slave will take them.
-    if (reset_edges == 1 && forget_addressed_writes() > 0) begin
+    if (entering_reset && forget_addressed_writes() > 0) begin
       w_free = 1'b1;
     end
 

@@ -105,11 +105,13 @@ module axi_scoreboard
   int     errors_at_reset = 0;
   int     same_cycle_accepts = 0;
   int     alternates_resolved = 0;
-  int     reset_edges = 0;
-  int     edges_since_release = 0;
+  int     late_handshakes = 0;
   longint edge_count = 0;
   longint last_b_edge = -2;
   int     progress_step = 512;
+
+  // Model of the controller's reset synchronizer
+  logic [1:0] reset_stages = 2'b00;
 
   // Memory model access
   // Take the preload first, because Verilator returns zero from a lookup that picks between an array entry and a
@@ -191,6 +193,18 @@ module axi_scoreboard
     old_image = meta_of(key);
     if (!meta_before.exists(key)) meta_before[key] = old_image;
     meta_memory[key] = old_image | (data & strobe_bits(strobe));
+  endfunction
+
+  // Hold a line written before a reset to its new data, because its WR went out
+  function automatic void expect_written(input logic [39:0] address);
+    request_decode_t decoded;
+    logic [31:0]     key;
+    decoded = decode_request(address, 8'd1, 3'd5, address[5] ? BURST_WRAP : BURST_INCR);
+    for (int burst = 0; burst < 2; burst++) begin
+      key = data_key(decoded.sub, burst == 0 ? decoded.first_bank : decoded.second_bank, decoded.row, decoded.col);
+      data_alternate.delete(key);
+      mark_alternate.delete(key);
+    end
   endfunction
 
   // Writes accepted so far are in the DRAM
@@ -398,6 +412,7 @@ module axi_scoreboard
                expected_r.size(), expected_b.size(), open_writes.size());
       $display("scoreboard: %0d data bursts and %0d metadata bursts written since the last idle point may hold either value",
                data_before.size(), meta_before.size());
+      $display("scoreboard: %0d handshakes so far at edges that sampled rst_n low before the reset began", late_handshakes);
     end
     expected_r.delete();
     expected_b.delete();
@@ -438,10 +453,12 @@ module axi_scoreboard
     write_request_t request;
     expected_r_t    read_entry;
     logic           write_done_now;
+    logic           cycle_in_reset;
 
+    // Follow the controller's reset, which begins at the second edge that samples rst_n low
     edge_count++;
-    reset_edges = rst_n === 1'b1 ? 0 : reset_edges + 1;
-    edges_since_release = reset_edges > 0 ? 0 : edges_since_release + 1;
+    cycle_in_reset = !reset_stages[1];
+    reset_stages   = {reset_stages[0], rst_n === 1'b1};
     write_done_now = 1'b0;
     if (checks_armed && $isunknown({awready, wready, arready, bvalid, rvalid})) begin
       report_error("AXI", $sformatf("unknown ready or valid: awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -449,21 +466,27 @@ module axi_scoreboard
     end
 
     // Check responses
-    if (reset_edges > 0) begin
-      if (checks_armed && bvalid !== 1'b0) report_error("B", "bvalid not low while rst_n is low");
-      if (checks_armed && rvalid !== 1'b0) report_error("R", "rvalid not low while rst_n is low");
+    if (cycle_in_reset) begin
+      if (checks_armed && bvalid !== 1'b0) report_error("B", "bvalid not low while the controller is in reset");
+      if (checks_armed && rvalid !== 1'b0) report_error("R", "rvalid not low while the controller is in reset");
     end else begin
       if (bvalid === 1'b1 && bready === 1'b1) check_b();
       if (rvalid === 1'b1 && rready === 1'b1) check_r_beat();
     end
 
     // Take requests, none while the domain is in reset
-    if (reset_edges > 0 || edges_since_release < 2) begin
+    if (cycle_in_reset) begin
       if (checks_armed && {awready, wready, arready} !== 3'b000) begin
         report_error("AXI", $sformatf("ready outputs %b%b%b (AW, W, AR) while the controller is in reset", awready,
                                       wready, arready));
       end
     end else begin
+      // Count handshakes after rst_n fell, which the reset then loses
+      if (rst_n !== 1'b1) begin
+        late_handshakes += int'(awvalid === 1'b1 && awready === 1'b1) + int'(wvalid === 1'b1 && wready === 1'b1) +
+                           int'(arvalid === 1'b1 && arready === 1'b1);
+      end
+
       if (awvalid === 1'b1 && awready === 1'b1) begin
         request          = '{default: '0};
         request.id       = awid;
@@ -501,14 +524,15 @@ module axi_scoreboard
       end
     end
 
-    if (reset_edges == 1) drop_for_reset();
+    // Requests taken up to this edge are lost with the reset that begins now
+    if (!cycle_in_reset && !reset_stages[1]) drop_for_reset();
   end
 
   // Report the totals
   function automatic void print_summary();
-    $display("scoreboard: %0d read lines (%0d beats), %0d data writes, %0d aperture reads, %0d aperture writes, %0d error requests, %0d zero bursts expected, %0d reset outcomes resolved",
+    $display("scoreboard: %0d read lines (%0d beats), %0d data writes, %0d aperture reads, %0d aperture writes, %0d error requests, %0d zero bursts expected, %0d reset outcomes resolved, %0d handshakes lost after rst_n fell",
              lines_read, beats_read, lines_written, aperture_reads, aperture_writes, error_requests, zero_bursts,
-             alternates_resolved);
+             alternates_resolved, late_handshakes);
   endfunction
 
 endmodule

@@ -35,6 +35,7 @@ module lpddr6_device
 
   typedef struct {
     longint       first_cycle;
+    longint       command_cycle;
     logic         is_mwr;
     logic [3:0]   bank;
     logic [15:0]  row;
@@ -43,6 +44,7 @@ module lpddr6_device
     logic [15:0]  mask_low;
     logic [7:0]   meta_low;
     logic [7:0]   meta_mask_low;
+    logic         lost;
   } write_phase_t;
 
   typedef struct {
@@ -79,8 +81,9 @@ module lpddr6_device
 
   // Cycle 0 begins at the second edge that samples rst_n high
   longint       cycle = 0;
-  longint       phase_cycle = -2;
-  logic         cycle_in_reset = 1'b1;
+  longint       phase_cycle = -1;
+  logic [1:0]   reset_stages = 2'b00;
+  int           reset_cycles = 2;
 
   // Start-up sequence after each controller reset
   int           startup_step = 0;
@@ -276,7 +279,8 @@ module lpddr6_device
 
     // Catch commands that must not go out
     if (in_reset) begin
-      report_error(name, $sformatf("%s issued in a cycle that began with rst_n low", what));
+      report_error(name, $sformatf("%s issued while the controller was in reset, after the first cycle of the reset",
+                                   what));
     end
     if (dfi_init_complete !== 1'b1) begin
       report_error(name, $sformatf("%s issued before dfi_init_complete", what));
@@ -349,13 +353,14 @@ module lpddr6_device
         end
         require_gap("tRTW", what, last_read_any, at_cycle, int'(timing.t_rtw));
         if (col >= DATA_COLUMNS) report_error(name, $sformatf("%s to metadata column %0d", what, col));
-        m_field                 = {open_row[bank][1:0], col[5:4]};
-        write_phase             = '{default: '0};
-        write_phase.first_cycle = at_cycle + longint'(timing.write_latency);
-        write_phase.is_mwr      = 1'b0;
-        write_phase.bank        = bank;
-        write_phase.row         = open_row[bank];
-        write_phase.col         = col;
+        m_field                   = {open_row[bank][1:0], col[5:4]};
+        write_phase               = '{default: '0};
+        write_phase.first_cycle   = at_cycle + longint'(timing.write_latency);
+        write_phase.command_cycle = at_cycle;
+        write_phase.is_mwr        = 1'b0;
+        write_phase.bank          = bank;
+        write_phase.row           = open_row[bank];
+        write_phase.col           = col;
         schedule_write(write_phase, what);
         write_end_cycle[bank] = at_cycle + longint'(timing.write_latency) + 2;
         write_end_any         = write_end_cycle[bank];
@@ -437,10 +442,11 @@ module lpddr6_device
         if (!register_loaded[bank]) begin
           report_error(name, $sformatf("%s while its metadata register holds no loaded location", what));
         end
-        write_phase             = '{default: '0};
-        write_phase.first_cycle = at_cycle + longint'(timing.write_latency);
-        write_phase.is_mwr      = 1'b1;
-        write_phase.bank        = bank;
+        write_phase               = '{default: '0};
+        write_phase.first_cycle   = at_cycle + longint'(timing.write_latency);
+        write_phase.command_cycle = at_cycle;
+        write_phase.is_mwr        = 1'b1;
+        write_phase.bank          = bank;
         schedule_write(write_phase, what);
         write_end_any             = at_cycle + longint'(timing.write_latency) + 2;
         meta_cycle[bank]          = at_cycle;
@@ -494,14 +500,24 @@ module lpddr6_device
       report_error(name, "wrdata_en is unknown");
       return;
     end
-    if (wrdata_en != expected) begin
-      report_error(name, expected ? $sformatf("no wrdata_en in beat %0d of a write data phase", second)
-                                  : "wrdata_en outside every write data phase");
+    if (wrdata_en != expected && !expected) begin
+      report_error(name, "wrdata_en outside every write data phase");
+    end else if (wrdata_en != expected) begin
+      report_error(name, $sformatf("no wrdata_en in beat %0d of the data phase of the %s bank %0d in cycle %0d", second,
+                                   command_name(write_phases[0].is_mwr ? DFI_MWR : DFI_WR), write_phases[0].bank,
+                                   write_phases[0].command_cycle));
     end
     if (!expected) begin
       if (!wrdata_en && {wrdata, wrdata_mask, wrmeta, wrmeta_mask} !== '0) begin
         report_error(name, "write lanes not zero outside the write beats");
       end
+      return;
+    end
+
+    // A burst that misses a beat writes nothing, so that later reads show the write as lost
+    if (!wrdata_en || write_phases[0].lost) begin
+      write_phases[0].lost = 1'b1;
+      if (second) void'(write_phases.pop_front());
       return;
     end
 
@@ -594,7 +610,7 @@ module lpddr6_device
       if ($isunknown(cmd)) begin
         report_error(name, $sformatf("unknown command code %b", cmd));
       end else if (cmd != DFI_NOP) begin
-        take_command(sampled_cycle, phase_cycle, cycle_in_reset);
+        take_command(sampled_cycle, phase_cycle, reset_cycles >= 2);
       end else if ({bank, row, col} !== '0) begin
         report_error(name, $sformatf("NOP with fields not zero (bank %h row %h col %h)", bank, row, col));
       end
@@ -606,9 +622,7 @@ module lpddr6_device
     end
 
     cycle++;
-    if (rst_n !== 1'b1) begin
-      cycle_in_reset   = 1'b1;
-      phase_cycle      = -2;
+    if (reset_cycles > 0) begin
       startup_step     = 0;
       startup_mrw      = '0;
       init_cycle       = -1;
@@ -617,8 +631,16 @@ module lpddr6_device
       count_wr         = 0;
       count_meta       = 0;
       count_refa       = 0;
+    end
+
+    // Follow the controller's reset synchronizer
+    // The command picked before the reset can still go out in its first cycle, so that cycle keeps its phase.
+    reset_stages = {reset_stages[0], rst_n === 1'b1};
+    if (!reset_stages[1]) begin
+      reset_cycles++;
+      phase_cycle = reset_cycles >= 2 ? -1 : phase_cycle + 1;
     end else begin
-      cycle_in_reset = 1'b0;
+      reset_cycles = 0;
       phase_cycle++;
       if (phase_cycle == 0) startup_deadline = cycle + STARTUP_LIMIT;
       if (dfi_init_complete === 1'b1 && init_cycle < 0) begin

@@ -222,6 +222,11 @@ module lpddr6_mc_tb;
     .reg_rdata    (reg_rdata)
   );
 
+  // Times of the latest clock edges, set before each edge so that no process sees the edge first
+  realtime clk_rise_time = 0.0;
+  realtime reg_clk_rise_time = 0.0;
+  realtime reg_clk_edge_time = -1.3;
+
   // Controller clock from +period_ns
   initial begin
     int  period_ps;
@@ -231,7 +236,9 @@ module lpddr6_mc_tb;
     period_ps = int'(period_ns * 1000.0);
     high_ps   = period_ps / 2;
     forever begin
-      #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk_rise_time = $realtime;
+      clk = 1'b1;
       #(real'(high_ps) / 1000.0) clk = 1'b0;
     end
   end
@@ -240,9 +247,86 @@ module lpddr6_mc_tb;
   initial begin
     #3.7;
     forever begin
-      #5.0 reg_clk = 1'b1;
-      #5.0 reg_clk = 1'b0;
+      #5.0;
+      reg_clk_rise_time = $realtime;
+      reg_clk_edge_time = $realtime;
+      reg_clk = 1'b1;
+      #5.0;
+      reg_clk_edge_time = $realtime;
+      reg_clk = 1'b0;
     end
+  end
+
+  // Outputs change only at a rising edge of their own clock
+  localparam int CLK_OUTPUT_COUNT = 29;
+  localparam int CLK_OUTPUT_BITS = 664;
+
+  string clk_output_names [CLK_OUTPUT_COUNT] = '{
+    "axi_awready", "axi_wready", "axi_bid", "axi_bresp", "axi_bvalid", "axi_arready", "axi_rid", "axi_rdata",
+    "axi_rresp", "axi_rlast", "axi_rvalid",
+    "dfi0_cmd", "dfi0_bank", "dfi0_row", "dfi0_col", "dfi0_wrdata", "dfi0_wrdata_mask", "dfi0_wrmeta",
+    "dfi0_wrmeta_mask", "dfi0_wrdata_en",
+    "dfi1_cmd", "dfi1_bank", "dfi1_row", "dfi1_col", "dfi1_wrdata", "dfi1_wrdata_mask", "dfi1_wrmeta",
+    "dfi1_wrmeta_mask", "dfi1_wrdata_en"};
+  int clk_output_widths [CLK_OUTPUT_COUNT] = '{
+    1, 1, 8, 2, 1, 1, 8, 256, 2, 1, 1,
+    4, 4, 16, 6, 128, 16, 8, 8, 1,
+    4, 4, 16, 6, 128, 16, 8, 8, 1};
+
+  logic [CLK_OUTPUT_BITS-1:0] clk_outputs;
+  logic [CLK_OUTPUT_BITS-1:0] clk_outputs_before = '0;
+  logic [32:0]                reg_clk_outputs;
+  logic [32:0]                reg_clk_outputs_before = '0;
+  int                         off_edge_changes = 0;
+
+  assign clk_outputs = {axi_awready, axi_wready, axi_bid, axi_bresp, axi_bvalid, axi_arready, axi_rid, axi_rdata,
+                        axi_rresp, axi_rlast, axi_rvalid,
+                        dfi0_cmd, dfi0_bank, dfi0_row, dfi0_col, dfi0_wrdata, dfi0_wrdata_mask, dfi0_wrmeta,
+                        dfi0_wrmeta_mask, dfi0_wrdata_en,
+                        dfi1_cmd, dfi1_bank, dfi1_row, dfi1_col, dfi1_wrdata, dfi1_wrdata_mask, dfi1_wrmeta,
+                        dfi1_wrmeta_mask, dfi1_wrdata_en};
+  assign reg_clk_outputs = {reg_ack, reg_rdata};
+
+  // Name the clk outputs that differ between two samples
+  function automatic string changed_clk_outputs(input logic [CLK_OUTPUT_BITS-1:0] earlier,
+                                                input logic [CLK_OUTPUT_BITS-1:0] later);
+    string names;
+    int    top;
+    names = "";
+    top   = CLK_OUTPUT_BITS;
+    for (int index = 0; index < CLK_OUTPUT_COUNT; index++) begin
+      top -= clk_output_widths[index];
+      for (int position = top; position < top + clk_output_widths[index]; position++) begin
+        if (earlier[position] !== later[position]) begin
+          names = names == "" ? clk_output_names[index] : {names, " ", clk_output_names[index]};
+          break;
+        end
+      end
+    end
+    return names;
+  endfunction
+
+  always @(clk_outputs) begin
+    if (checks_armed && $realtime != clk_rise_time) begin
+      off_edge_changes++;
+      report_error("outputs", $sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of clk",
+                                        changed_clk_outputs(clk_outputs_before, clk_outputs), $realtime,
+                                        $realtime - clk_rise_time));
+    end
+    clk_outputs_before = clk_outputs;
+  end
+
+  always @(reg_clk_outputs) begin
+    string names;
+    if (checks_armed && $realtime != reg_clk_rise_time) begin
+      names = "";
+      if (reg_clk_outputs[32] !== reg_clk_outputs_before[32]) names = "reg_ack ";
+      if (reg_clk_outputs[31:0] !== reg_clk_outputs_before[31:0]) names = {names, "reg_rdata "};
+      off_edge_changes++;
+      report_error("outputs", $sformatf("%schanged at %0.3f ns, %0.3f ns after the last rising edge of reg_clk",
+                                        names, $realtime, $realtime - reg_clk_rise_time));
+    end
+    reg_clk_outputs_before = reg_clk_outputs;
   end
 
   // Count cycles and watch the run time
@@ -255,29 +339,121 @@ module lpddr6_mc_tb;
     end
   end
 
-  // Throughput over sliding windows of 1,024 cycles
+  // Throughput over sliding windows of 1,024 cycles, on the DFI and on AXI
   logic   measure_on = 1'b0;
   int     window_bytes [1024];
+  int     axi_window_bytes [1024];
   int     window_index = 0;
   longint window_sum = 0;
+  longint axi_window_sum = 0;
   longint peak_window = 0;
+  longint axi_peak_window = 0;
   longint measured_bytes = 0;
   longint measured_cycles = 0;
 
   initial begin
     foreach (window_bytes[index]) window_bytes[index] = 0;
+    foreach (axi_window_bytes[index]) axi_window_bytes[index] = 0;
   end
 
+  // Data phases of both subchannels, from their commands
+  typedef struct {
+    longint first_cycle;
+    logic   is_data;
+    longint command_cycle;
+  } data_phase_t;
+
+  data_phase_t read_returns [2][$];
+  data_phase_t write_sends [2][$];
+  logic [1:0]  read_beat_odd = '0;
+  longint      dfi_cycle = 0;
+  int          read_bursts_checked = 0;
+
+  // Check that read data comes exactly RL cycles after its RD or MRL, and count the data bytes moved
+  // Both subchannels share one RL, and the return buffer takes one burst a cycle, so beat 1 of one
+  // subchannel must never meet beat 1 of the other.
   always @(posedge clk) begin
-    int moved;
+    logic [3:0]  sub_cmd;
+    logic        sub_valid;
+    logic        sub_enable;
+    logic [1:0]  last_beat;
+    data_phase_t phase;
+    int          dfi_bytes;
+    int          axi_bytes;
+    dfi_bytes = 0;
+    last_beat = '0;
+    for (int sub = 0; sub < 2; sub++) begin
+      sub_cmd    = sub == 0 ? dfi0_cmd : dfi1_cmd;
+      sub_valid  = sub == 0 ? dfi0_rddata_valid : dfi1_rddata_valid;
+      sub_enable = sub == 0 ? dfi0_wrdata_en : dfi1_wrdata_en;
+
+      // Read beats
+      while (read_returns[sub].size() > 0 && read_returns[sub][0].first_cycle + 1 < dfi_cycle) begin
+        void'(read_returns[sub].pop_front());
+      end
+      if (read_returns[sub].size() > 0 && read_returns[sub][0].first_cycle <= dfi_cycle) begin
+        phase = read_returns[sub][0];
+        if (checks_armed && sub_valid !== 1'b1) begin
+          report_error("read return", $sformatf("dfi%0d: no rddata_valid in beat %0d of the %s in cycle %0d",
+                                                sub, dfi_cycle - phase.first_cycle,
+                                                u_device0.command_name(phase.is_data ? DFI_RD : DFI_MRL),
+                                                phase.command_cycle));
+        end
+        if (phase.is_data && sub_valid === 1'b1) dfi_bytes += 16;
+        if (phase.first_cycle + 1 == dfi_cycle) begin
+          read_bursts_checked++;
+          void'(read_returns[sub].pop_front());
+        end
+      end else if (checks_armed && sub_valid === 1'b1) begin
+        report_error("read return", $sformatf("dfi%0d: rddata_valid in cycle %0d, which is RL cycles after no RD or MRL",
+                                              sub, dfi_cycle));
+      end
+
+      // Pair the valid beats as the return buffer does, whatever the commands were
+      if (sub_valid === 1'b1) begin
+        last_beat[sub]     = read_beat_odd[sub];
+        read_beat_odd[sub] = !read_beat_odd[sub];
+      end else begin
+        read_beat_odd[sub] = 1'b0;
+      end
+
+      // Write beats
+      while (write_sends[sub].size() > 0 && write_sends[sub][0].first_cycle + 1 < dfi_cycle) begin
+        void'(write_sends[sub].pop_front());
+      end
+      if (write_sends[sub].size() > 0 && write_sends[sub][0].first_cycle <= dfi_cycle) begin
+        if (write_sends[sub][0].is_data && sub_enable === 1'b1) dfi_bytes += 16;
+        if (write_sends[sub][0].first_cycle + 1 == dfi_cycle) void'(write_sends[sub].pop_front());
+      end
+
+      // Data phases of this cycle's command
+      if (checks_armed && (sub_cmd == DFI_RD || sub_cmd == DFI_MRL)) begin
+        read_returns[sub].push_back('{first_cycle: dfi_cycle + longint'(bench_timing.read_latency),
+                                      is_data: sub_cmd == DFI_RD, command_cycle: dfi_cycle});
+      end
+      if (checks_armed && (sub_cmd == DFI_WR || sub_cmd == DFI_MWR)) begin
+        write_sends[sub].push_back('{first_cycle: dfi_cycle + longint'(bench_timing.write_latency),
+                                     is_data: sub_cmd == DFI_WR, command_cycle: dfi_cycle});
+      end
+    end
+    if (checks_armed && last_beat == 2'b11) begin
+      report_error("read return", $sformatf("read bursts of both subchannels end in cycle %0d", dfi_cycle));
+    end
+    dfi_cycle++;
+
+    // Slide both windows
     if (measure_on) begin
-      moved = 32 * (int'(axi_rvalid === 1'b1 && axi_rready === 1'b1) + int'(axi_wvalid === 1'b1 && axi_wready === 1'b1));
-      window_sum                 = window_sum + moved - window_bytes[window_index];
-      window_bytes[window_index] = moved;
-      window_index               = (window_index + 1) % 1024;
-      measured_bytes += moved;
+      axi_bytes = 32 * (int'(axi_rvalid === 1'b1 && axi_rready === 1'b1) +
+                        int'(axi_wvalid === 1'b1 && axi_wready === 1'b1));
+      window_sum                     = window_sum + dfi_bytes - window_bytes[window_index];
+      window_bytes[window_index]     = dfi_bytes;
+      axi_window_sum                 = axi_window_sum + axi_bytes - axi_window_bytes[window_index];
+      axi_window_bytes[window_index] = axi_bytes;
+      window_index                   = (window_index + 1) % 1024;
+      measured_bytes += axi_bytes;
       measured_cycles++;
       if (measured_cycles >= 1024 && window_sum > peak_window) peak_window = window_sum;
+      if (measured_cycles >= 1024 && axi_window_sum > axi_peak_window) axi_peak_window = axi_window_sum;
     end
   end
 
@@ -374,6 +550,69 @@ module lpddr6_mc_tb;
         order_reads++;
       end else if (sub_cmd inside {DFI_ACT, DFI_PRE, DFI_PREA, DFI_REFA}) begin
         order_others++;
+      end
+    end
+  end
+
+  // WR commands of both bursts of one line
+  logic        watch_armed = 1'b0;
+  logic [39:0] watch_address = '0;
+  logic [1:0]  watch_bursts = '0;
+  longint      watch_cycle = 0;
+
+  always @(posedge clk) begin
+    request_decode_t line;
+    logic [3:0]      sub_cmd;
+    logic [3:0]      sub_bank;
+    logic [5:0]      sub_col;
+    logic [15:0]     sub_row;
+    if (watch_armed) begin
+      line     = decode_request(watch_address, 8'd1, 3'd5, BURST_INCR);
+      sub_cmd  = line.sub ? dfi1_cmd : dfi0_cmd;
+      sub_bank = line.sub ? dfi1_bank : dfi0_bank;
+      sub_col  = line.sub ? dfi1_col : dfi0_col;
+      sub_row  = line.sub ? u_device1.open_row[sub_bank] : u_device0.open_row[sub_bank];
+      if (sub_cmd == DFI_WR && sub_bank[3:1] == line.first_bank[3:1] && sub_col == line.col && sub_row == line.row) begin
+        watch_bursts[sub_bank[0]] = 1'b1;
+        watch_cycle = clk_cycle;
+      end
+    end
+  end
+
+  // Runs of MRL in consecutive data slots, and ACTs issued while an MRL's data is still to come
+  logic   load_watch_armed = 1'b0;
+  int     load_run [2];
+  int     load_run_longest [2];
+  int     load_count [2];
+  int     load_overlapped_acts [2];
+  longint load_last_cycle [2];
+  longint load_data_end [2];
+
+  function automatic void clear_load_watch();
+    for (int sub = 0; sub < 2; sub++) begin
+      load_run[sub]             = 0;
+      load_run_longest[sub]     = 0;
+      load_count[sub]           = 0;
+      load_overlapped_acts[sub] = 0;
+      load_last_cycle[sub]      = -10;
+      load_data_end[sub]        = -10;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    logic [3:0] sub_cmd;
+    if (load_watch_armed) begin
+      for (int sub = 0; sub < 2; sub++) begin
+        sub_cmd = sub == 0 ? dfi0_cmd : dfi1_cmd;
+        if (sub_cmd == DFI_MRL) begin
+          load_run[sub] = clk_cycle - load_last_cycle[sub] == 2 ? load_run[sub] + 1 : 1;
+          if (load_run[sub] > load_run_longest[sub]) load_run_longest[sub] = load_run[sub];
+          load_last_cycle[sub] = clk_cycle;
+          load_data_end[sub]   = clk_cycle + longint'(bench_timing.read_latency) + 1;
+          load_count[sub]++;
+        end else if (sub_cmd == DFI_ACT && clk_cycle <= load_data_end[sub]) begin
+          load_overlapped_acts[sub]++;
+        end
       end
     end
   end
@@ -562,7 +801,7 @@ module lpddr6_mc_tb;
     restore_default_timing();
     cycles(22);
     checks_armed = 1'b1;
-    cycles(4);
+    cycles(14);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
     @(negedge clk);
@@ -593,14 +832,37 @@ module lpddr6_mc_tb;
     $display("bench: start-up sequence complete after %s", what);
   endtask
 
-  // Drop rst_n alone for a few cycles
+  // Whether a time ahead of now is clear of every reg_clk edge
+  function automatic bit clear_of_reg_clk(input real ahead_ns);
+    real since;
+    since = $realtime - reg_clk_edge_time + ahead_ns;
+    since = since - 5.0 * $floor(since / 5.0);
+    return since > 0.25 && since < 4.75;
+  endfunction
+
+  // Wait for a time between the edges of both clocks, from which a pin may also move again after hold_ns
+  task automatic move_off_edges(input real hold_ns = 0.0);
+    do begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+    end while (!clear_of_reg_clk(0.0) || !clear_of_reg_clk(hold_ns));
+  endtask
+
+  // Drop rst_n alone for a whole number of cycles, from a time that move_off_edges chose
+  // The registers return to their defaults at the edge after the first cycle of the reset, and the timing of
+  // commands issued up to then stays as it was.
   task automatic controller_reset(input int hold_cycles);
+    realtime fall_time;
+    fall_time = $realtime;
     rst_n = 1'b0;
+    $display("bench: rst_n low at %0.3f ns, %0.3f ns after the edge that ends cycle %0d, for %0d cycles", fall_time,
+             fall_time - clk_rise_time, clk_cycle, hold_cycles);
+    repeat (3) @(posedge clk);
+    #0.1;
     restore_default_timing();
-    $display("bench: rst_n low at cycle %0d for %0d cycles", clk_cycle, hold_cycles);
-    cycles(hold_cycles);
-    @(negedge clk);
+    #(fall_time + hold_cycles * period_ns - $realtime);
     rst_n = 1'b1;
+    $display("bench: rst_n high at %0.3f ns", $realtime);
   endtask
 
   // Print the verdict and stop
@@ -608,6 +870,8 @@ module lpddr6_mc_tb;
     u_device0.print_summary();
     u_device1.print_summary();
     u_scoreboard.print_summary();
+    $display("bench: %0d read bursts returned at RL, %0d output changes off a rising edge", read_bursts_checked,
+             off_edge_changes);
     $display("bench: test %s, %0d cycles, %0d directed checks, %0d register accesses, %0d errors", test_name,
              clk_cycle, check_count, u_registers.accesses, error_count);
     if (error_count == 0) $display("BENCH PASS");
@@ -708,6 +972,7 @@ module lpddr6_mc_tb;
     measure_on = 1'b0;
 
     $display("FIGURE peak_bytes_per_cycle %0.3f", real'(peak_window) / 1024.0);
+    $display("FIGURE axi_peak_bytes_per_cycle %0.3f", real'(axi_peak_window) / 1024.0);
     $display("FIGURE sustained_bytes_per_cycle %0.3f", real'(measured_bytes) / real'(measured_cycles));
     $display("FIGURE zeroed_write_bytes_per_cycle %0.3f", zeroed_rate);
     $display("FIGURE cycles %0d", measured_cycles);
@@ -1425,6 +1690,84 @@ module lpddr6_mc_tb;
       report_pass("refresh_tags", $sformatf("%0d and %0d REFA in %0d cycles with tREFI 600", u_device0.total_refa,
                                             u_device1.total_refa, clk_cycle - start));
     end
+
+    loads_after_refresh();
+  endtask
+
+  // Tag misses in all 32 banks, queued during a refresh so that their MRLs leave back to back
+  // Tag 380 gets marks through the aperture and is written back while the banks load tag 370. Row 1521 of tag 380
+  // then takes a read of a marked burst, a partial write to another marked burst and a read of an unmarked one in
+  // every bank.
+  task automatic loads_after_refresh();
+    int                refreshes [2];
+    int                waited;
+    int                row;
+    int                marked_read [16];
+    int                marked_write [16];
+    int                unmarked [16];
+    logic              sub;
+    logic [1:0][255:0] marks;
+
+    scenario_begin("tag misses in all 32 banks queued behind a refresh");
+    row = 4 * 380 + 1;
+    for (int key = 0; key < 16; key++) begin
+      sub               = 1'(key / 8);
+      marked_read[key]  = 2 + key;
+      marked_write[key] = 30 + key;
+      marks             = '0;
+      for (int burst = 0; burst < 2; burst++) begin
+        marks[burst][mark_bit(16'(row), 6'(marked_read[key]))]  = 1'b1;
+        marks[burst][mark_bit(16'(row), 6'(marked_write[key]))] = 1'b1;
+      end
+      aperture_write(sub, key % 8, 380, marks);
+    end
+    wait_responses("marks of tag 380");
+    for (int key = 0; key < 16; key++) begin
+      unmarked[key] = clear_column(1'(key / 8), 4'(2 * (key % 8)), row, row, 48 + key % 8);
+      read_line(data_address(1'(key / 8), 4'(2 * (key % 8)), 4 * 370 + 2, key));
+    end
+    wait_quiet("tag 370 loaded in every bank");
+
+    // Queue the requests as soon as both subchannels have refreshed
+    refreshes[0] = u_device0.total_refa;
+    refreshes[1] = u_device1.total_refa;
+    waited = 0;
+    while ((u_device0.total_refa == refreshes[0] || u_device1.total_refa == refreshes[1]) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 3000) report_error("refresh_tags", "no REFA on both subchannels within 3000 cycles");
+    $display("refresh_tags: both subchannels refreshed, requests queued from cycle %0d", clk_cycle);
+    clear_load_watch();
+    load_watch_armed = 1'b1;
+    for (int key = 0; key < 16; key++) begin
+      read_line(data_address(1'(key / 8), 4'(2 * (key % 8)), row, marked_read[key]));
+    end
+    for (int key = 0; key < 16; key++) begin
+      write_line(data_address(1'(key / 8), 4'(2 * (key % 8)), row, marked_write[key]), random_line(),
+                 {32'h00FF_F00F, 32'h0FF0_0FF0});
+      read_line(data_address(1'(key / 8), 4'(2 * (key % 8)), row, unmarked[key]));
+    end
+    for (int key = 0; key < 16; key++) begin
+      read_line(data_address(1'(key / 8), 4'(2 * (key % 8)), row, marked_write[key]));
+      read_line(data_address(1'(key / 8), 4'(2 * (key % 8)), row, marked_read[key]));
+      aperture_read(1'(key / 8), key % 8, 380);
+    end
+    wait_responses("tag misses behind the refresh");
+    load_watch_armed = 1'b0;
+
+    // The loads must have met the ACTs they were meant to meet
+    for (int side = 0; side < 2; side++) begin
+      $display("refresh_tags: dfi%0d took %0d MRL, at most %0d of them in consecutive data slots, and %0d ACT while MRL data was due",
+               side, load_count[side], load_run_longest[side], load_overlapped_acts[side]);
+      check_count++;
+      if (load_count[side] < 16 || load_run_longest[side] < 2 || load_overlapped_acts[side] == 0) begin
+        report_error("refresh_tags", $sformatf("dfi%0d: %0d MRL, %0d in a row and %0d ACT under MRL data; 16, 2 and 1 wanted",
+                                               side, load_count[side], load_run_longest[side],
+                                               load_overlapped_acts[side]));
+      end
+    end
+    scenario_end();
   endtask
 
   // Controller reset alone in mid-traffic
@@ -1434,6 +1777,8 @@ module lpddr6_mc_tb;
     int          waited;
     logic        handshake_due;
     int          base_row;
+    logic [39:0] line_a;
+    logic [39:0] line_b;
     watchdog_cycles = 80_000;
     power_up();
 
@@ -1449,7 +1794,7 @@ module lpddr6_mc_tb;
 
       // Writes to distinct bursts, and aperture writes to other tags
       if (round == 0) scenario_begin("controller reset with writes and an MWR in flight");
-      else scenario_begin("one-edge controller reset with writes in flight");
+      else scenario_begin("minimum controller reset with writes in flight, rst_n falling while reg_ack is high");
       written.delete();
       for (int index = 0; index < 48; index++) begin
         written.push_back(data_address(1'(index % 2), 4'(2 * ((index / 2) % 8)), base_row + index, index));
@@ -1480,31 +1825,36 @@ module lpddr6_mc_tb;
       side_access_done = 1'b0;
       fork
         begin
-          register_expect(REG_TIMING0, TIMING0_DEFAULT, "TIMING0 read across the controller reset");
+          // The ID read may end before or after the reset, and both give the same value.
+          if (round == 0) register_expect(REG_TIMING0, TIMING0_DEFAULT, "TIMING0 read across the controller reset");
+          else register_expect(REG_ID, ID_VALUE, "ID read with rst_n falling during its acknowledge");
           side_access_done = 1'b1;
         end
       join_none
 
-      // In the second round let the register request reach the port first
-      waited = 0;
-      while (round == 1 && reg_req !== 1'b1 && waited < 20) begin
-        @(posedge clk);
-        waited++;
+      if (round == 0) begin
+        // Drop rst_n between edges in a cycle whose AXI handshake would otherwise complete
+        waited        = 0;
+        handshake_due = 1'b0;
+        while (!handshake_due && waited < 5) begin
+          move_off_edges(40 * period_ns);
+          waited++;
+          handshake_due = (axi_arvalid && axi_arready) || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready);
+        end
+      end else begin
+        // Drop rst_n between edges while reg_ack is high
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (reg_ack !== 1'b1) report_error("reset_controller", "no reg_ack to drop rst_n under");
+        move_off_edges(32 * period_ns);
       end
-
-      // Drop rst_n in a cycle whose AXI handshake would otherwise complete, while the write data is still due
-      waited        = 0;
-      handshake_due = 1'b0;
-      while (!handshake_due && waited < 5) begin
-        @(posedge clk);
-        #0.1;
-        waited++;
-        handshake_due = (axi_arvalid && axi_arready) || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready);
-      end
-      #0.1;
-      $display("bench: awvalid %b awready %b, wvalid %b wready %b, arvalid %b arready %b, reg_req %b as rst_n falls",
-               axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_arvalid, axi_arready, reg_req);
-      controller_reset(round == 0 ? 8 : 1);
+      $display("bench: awvalid %b awready %b, wvalid %b wready %b, arvalid %b arready %b, rvalid %b, bvalid %b, reg_req %b reg_ack %b as rst_n falls",
+               axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_arvalid, axi_arready, axi_rvalid, axi_bvalid,
+               reg_req, reg_ack);
+      controller_reset(round == 0 ? 40 : 32);
       written.push_back(data_address(1'b0, 4'd2, base_row + 180, 3));
       write_line(written[$], random_line());
       read_line(data_address(1'b1, 4'd2, base_row + 181, 3));
@@ -1524,15 +1874,70 @@ module lpddr6_mc_tb;
       register_expect(REG_CTRL, CTRL_DEFAULT, "CTRL after the controller reset");
     end
 
+    // Line A's WRs go out just before a minimum reset with WL 16, and line B is written in the first cycle after it
+    scenario_begin("write buffer slots across a minimum controller reset with WL 16");
+    wait_quiet("before WL 16");
+    register_write(REG_TIMING2, 32'h1010_100C);
+    register_expect(REG_TIMING2, 32'h1010_100C, "TIMING2 with WL 16");
+    written.delete();
+    for (int index = 0; index < 12; index++) begin
+      written.push_back(data_address(1'(index % 2), 4'(2 * (index % 8)), 2600 + index, 10 + index));
+      write_line(written[$], random_line(), index % 3 == 2 ? {32'hFFFF_FFFF, 32'h00FF_FF00} : '1);
+    end
+    line_a        = written[$];
+    line_b        = data_address(1'b1, 4'd2, 2650, 40);
+    watch_address = line_a;
+    watch_bursts  = '0;
+    watch_armed   = 1'b1;
+    waited = 0;
+    while (watch_bursts != 2'b11 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    watch_armed = 1'b0;
+    check_count++;
+    if (watch_bursts != 2'b11) begin
+      report_error("reset_controller", $sformatf("the WRs of line %h never went out", line_a));
+    end else if (!u_master.idle()) begin
+      report_error("reset_controller", "AXI requests still waiting when the WRs of the last line went out");
+    end else begin
+      report_pass("reset_controller", $sformatf("both WRs of line %h out by cycle %0d, every request accepted", line_a,
+                                                watch_cycle));
+    end
+    move_off_edges(32 * period_ns);
+    controller_reset(32);
+    write_line(line_b, random_line());
+    written.push_back(line_b);
+    u_scoreboard.expect_written(line_a);
+    wait_startup_done("the minimum controller reset");
+    wait_responses("line B after the reset");
+    read_line(line_a);
+    read_line(line_b);
+    foreach (written[index]) read_line(written[index]);
+    scenario_end();
+    check_count++;
+    if (u_scoreboard.unresolved() != 0) begin
+      report_error("reset_controller", $sformatf("%0d bursts left unresolved", u_scoreboard.unresolved()));
+    end
+    register_expect(REG_TIMING2, TIMING2_DEFAULT, "TIMING2 after the controller reset");
+
     scenario_begin("traffic after the resets");
     random_traffic(150, 1'b0);
     scenario_end();
   endtask
 
   // Register-port reset alone in mid-traffic
+  // Each reg_rst_n change is 2.3 ns or more away from every reg_clk edge.
+  task automatic release_register_reset(input int low_cycles);
+    repeat (low_cycles) @(posedge reg_clk);
+    #3.3;
+    reg_rst_n = 1'b1;
+  endtask
+
   task automatic test_reset_register();
     logic [31:0] value;
     logic        completed;
+    int          waited;
     watchdog_cycles = 80_000;
     power_up();
     register_write(REG_TIMING0, 32'h0526_1010);
@@ -1558,12 +1963,34 @@ module lpddr6_mc_tb;
       reg_rst_n = 1'b0;
       $display("bench: reg_rst_n low %0d reg_clk cycles into a read of ID, reg_ack %b", delay, reg_ack);
       wait (side_access_done);
-      repeat (3) @(posedge reg_clk);
-      @(negedge reg_clk);
-      reg_rst_n = 1'b1;
+      release_register_reset(3);
       if (delay % 2) register_expect(REG_TIMING0, 32'h0526_1010, "TIMING0 in the first cycle after reg_rst_n");
       else register_expect(REG_TIMING2, 32'h1414_060C, "TIMING2 in the first cycle after reg_rst_n");
     end
+
+    // Drop reg_rst_n between edges while reg_ack is high
+    side_access_done = 1'b0;
+    fork
+      begin
+        register_access(1'b0, REG_ID, '0, value, completed);
+        side_access_done = 1'b1;
+      end
+    join_none
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #1.0;
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 20);
+    check_count++;
+    if (reg_ack !== 1'b1) report_error("reset_register", "no reg_ack to drop reg_rst_n under");
+    #1.3;
+    reg_rst_n = 1'b0;
+    $display("bench: reg_rst_n low at %0.3f ns, %0.3f ns after a reg_clk edge, with reg_ack %b", $realtime,
+             $realtime - reg_clk_rise_time, reg_ack);
+    wait (side_access_done);
+    release_register_reset(3);
+    register_expect(REG_TIMING2, 32'h1414_060C, "TIMING2 after reg_rst_n fell during an acknowledge");
 
     // Keep reg_req up across the reset, so the read is carried out again after it
     u_registers.hold_across_reset = 1'b1;
@@ -1577,9 +2004,7 @@ module lpddr6_mc_tb;
     repeat (2) @(posedge reg_clk);
     #3.1;
     reg_rst_n = 1'b0;
-    repeat (3) @(posedge reg_clk);
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
+    release_register_reset(3);
     wait (side_access_done);
     u_registers.hold_across_reset = 1'b0;
 
@@ -1595,9 +2020,7 @@ module lpddr6_mc_tb;
     #4.1;
     reg_rst_n = 1'b0;
     wait (side_access_done);
-    repeat (4) @(posedge reg_clk);
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
+    release_register_reset(4);
     register_expect(REG_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
     register_expect(REG_CTRL, CTRL_DEFAULT, "CTRL after a write cut by reg_rst_n");
     scenario_end();

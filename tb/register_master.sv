@@ -22,6 +22,11 @@ module register_master
   int          reset_edges = 0;
   logic        ack_before = 1'b0;
 
+  // Models of the port's synchronizers of reg_rst_n and rst_n
+  logic [1:0]  register_stages = 2'b00;
+  logic [1:0]  controller_stages = 2'b00;
+  logic        port_in_reset = 1'b1;
+
   // Request posted by access
   logic        request_pending = 1'b0;
   logic        request_write = 1'b0;
@@ -71,15 +76,24 @@ module register_master
 
   // Check the handshake, then move the requester on, at every edge
   always @(posedge reg_clk) begin
-    reset_edges = (reg_rst_n === 1'b1 && rst_n === 1'b1) ? 0 : reset_edges + 1;
+    string held_by;
+
+    // Either reset holds the port from the second edge that samples its pin low
+    held_by = "rst_n";
+    if (!register_stages[1]) held_by = "reg_rst_n";
+    port_in_reset     = !register_stages[1] || !controller_stages[1];
+    register_stages   = {register_stages[0], reg_rst_n === 1'b1};
+    controller_stages = {controller_stages[0], rst_n === 1'b1};
+    reset_edges       = (reg_rst_n === 1'b1 && rst_n === 1'b1) ? 0 : reset_edges + 1;
+
     if (checks_armed) begin
       if ($isunknown(reg_ack)) begin
         report_error("register port", "reg_ack is unknown");
-      end else if (reset_edges > 0 && reg_ack) begin
-        report_error("register port", $sformatf("reg_ack high while %s is low", reg_rst_n !== 1'b1 ? "reg_rst_n" : "rst_n"));
-      end else if (reset_edges == 0 && reg_ack && !ack_before && !reg_req) begin
+      end else if (port_in_reset && reg_ack) begin
+        report_error("register port", $sformatf("reg_ack high while the register port is held in reset by %s", held_by));
+      end else if (!port_in_reset && reset_edges == 0 && reg_ack && !ack_before && !reg_req) begin
         report_error("register port", "reg_ack rose with no request");
-      end else if (reset_edges == 0 && !reg_ack && ack_before && reg_req) begin
+      end else if (!port_in_reset && reset_edges == 0 && !reg_ack && ack_before && reg_req) begin
         report_error("register port", "reg_ack dropped while reg_req was still high");
       end
     end
