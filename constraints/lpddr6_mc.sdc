@@ -126,13 +126,15 @@ if {$sdc_mode eq "func"} {
 
 # Asynchronous resets
 set reset_pins [get_ports {rst_n reg_rst_n}]
-# Reset assertion is asynchronous, so it is bounded to one controller cycle at every flop and pin gate.
+# Start each pin at an edge of its own clock, so that the bound below has an arrival to count from
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+# Each pin enters two-flop synchronizers without a clear, in its own domain and the other. The pin also
+# reaches the synchronous resets through the scan-mode bypass, which is off in func. Both kinds of path
+# are bounded to one controller cycle.
 set_max_delay -ignore_clock_latency $clk_period -from $reset_pins
-# Reset release is synchronized in each domain, so the pins have no hold relation to either clock.
+# The pins change at any time against either clock, so they have no hold relation to it
 set_false_path -hold -from $reset_pins
-# Both pins gate reg_ack directly. The bound adds the port's 3500 ps output budget, which leaves the same
-# controller cycle inside the block.
-set_max_delay -ignore_clock_latency [expr {$clk_period + 3500}] -from $reset_pins -to [get_ports reg_ack]
 
 # Clock-domain crossing
 # clk and reg_clk meet only at the register port, through request and acknowledge synchronizers, with the

@@ -76,6 +76,26 @@ proc source_instance {net} {
     return ""
 }
 
+# Follow a net back through buffers and inverters to the input port that drives it
+proc source_port {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set port [lindex [$net getBTerms] 0]
+        if {$port ne "" && [$port getIoType] eq "INPUT"} {
+            return [$port getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [buffer_input [$driver getInst]]
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # List the pins that a net reaches through buffers and inverters, and the buffers on the way
 proc sinks_through_buffers {net} {
     set sinks {}
@@ -129,19 +149,23 @@ foreach clock {clk reg_clk} {
 }
 
 # Pair each synchronizer's first stage with its second. A first stage takes its data from a flop of the other
-# domain and feeds one flop of its own. The second stage follows it in the chain, so that the first stage's
-# output still reaches only the second stage, and no chain ends on a first stage.
+# domain, or from a reset pin, and feeds one flop of its own. The second stage follows it in the chain, so
+# that the first stage's output still reaches only the second stage, and no chain ends on a first stage.
+set reset_ports {rst_n reg_rst_n}
 set second_stage [dict create]
 set is_second [dict create]
 foreach inst $scan_flops {
-    set source [source_instance [[$inst findITerm D] getNet]]
-    if {$source eq "" || [[$source getMaster] isBlock] || ![[$source getMaster] isSequential]
-        || [string match ICG* [[$source getMaster] getName]]} {
-        continue
-    }
-    set source_root [clock_root [[$source findITerm CLK] getNet]]
-    if {$source_root eq [dict get $domain $inst]} {
-        continue
+    set data_net [[$inst findITerm D] getNet]
+    if {[source_port $data_net] ni $reset_ports} {
+        set source [source_instance $data_net]
+        if {$source eq "" || [[$source getMaster] isBlock] || ![[$source getMaster] isSequential]
+            || [string match ICG* [[$source getMaster] getName]]} {
+            continue
+        }
+        set source_root [clock_root [[$source findITerm CLK] getNet]]
+        if {$source_root eq [dict get $domain $inst]} {
+            continue
+        }
     }
     set output [[$inst findITerm QN] getNet]
     lassign [sinks_through_buffers $output] sinks buffers

@@ -21,6 +21,7 @@ SHORT_REMOVED = 0.06
 TOP_SIGNAL_LAYER = "M7"
 SCAN_CHAINS = 16
 CHAIN_CLOCKS = ["clk"] * 15 + ["reg_clk"]
+RESET_PINS = ("rst_n", "reg_rst_n")
 CHAIN_SPREAD = 2
 PIN_SIDES = [("axi_", "north"), ("clk", "north"), ("rst_n", "north"), ("dfi", "south"),
              ("reg_", "west"), ("scan_", "west")]
@@ -359,13 +360,19 @@ def trace_chains(layout, lef_pins):
 
 
 def find_synchronizers(netlist, flops):
-    """First stages of synchronizers: data from a flop of another clock, output to one flop of its own."""
+    """First stages of synchronizers: data from a flop of another clock or from a reset pin, output to one
+    flop of its own."""
     pairs = {}
     for flop in flops:
         source = netlist.source(netlist.net_of.get((flop, "D")))
-        if source is None or source[0] == "PIN" or not netlist.master(source[0]).startswith(("SDF", "DFF")):
+        if source is None:
             continue
-        if netlist.clock_root(source[0]) == netlist.clock_root(flop):
+        if source[0] == "PIN":
+            if source[1] not in RESET_PINS:
+                continue
+        elif not netlist.master(source[0]).startswith(("SDF", "DFF")):
+            continue
+        elif netlist.clock_root(source[0]) == netlist.clock_root(flop):
             continue
         sinks, _ = netlist.sinks(netlist.net_of.get((flop, "QN")))
         data_sinks = [(owner, pin) for owner, pin in sinks if pin != "SI"]
