@@ -834,45 +834,78 @@ Power grid and IR drop
        each macro's M4 supply bars
    * - M6
      - straps
-     - 0.288 um, a pair every 10.8 um, connected to M7 with a cut pitch of
-       0.078 um
+     - 0.288 um, a pair every 10.8 um, and every 2.16 um over each macro.
+       M6 connects to M7 with a cut pitch of 0.078 um.
    * - M7
      - straps
-     - 0.544 um, a pair every 10.8 um
+     - 0.544 um, a pair every 10.8 um, and every 4.32 um over each macro
    * - M8, M9
      - mesh
-     - 1.6 um, a VDD and VSS pair every 21.6 um. M8 connects to M9 with a cut
-       pitch of 0.114 um.
+     - 1.6 um, a VDD and VSS pair every 5.4 um, 1.1 um apart. M8 connects to
+       M9 with a cut pitch of 0.114 um.
 
 The M5 and M6 pitch of 10.8 um is the step of the M7 and mesh lattice nearest
 to the 12 um first planned. At 5.4 um the straps took an eighth of the M6
-tracks, and the control zone's east-west traffic overflowed. The macro grid's
-halo is half the rows' halo (0.54 um), so the core straps still reach the last
-rail beside each macro. Signals route on M1 to M7, and M8 and M9 carry only
-power.
+tracks, and the control zone's east-west traffic overflowed. Each macro has a
+grid of its own from its M4 supply bars up to the mesh, with vias from its M7
+straps to M8. Its halo is half the rows' halo (0.54 um), so the core straps
+still reach the last rail beside each macro. Signals route on M1 to M7, and M8
+and M9 carry only power, so the dense mesh costs no routing tracks.
 
-Static IR drop is limited to 2.5% per rail. The analysis takes 3 mW for the
-64x256 macro and 1.5 mW for each of the eleven two-port macros, 19.5 mW in
-all, which is 0.74 W/mm2 on the die's 0.0264 mm2 before any logic. The logic
-is estimated at about 20 mW, mostly clock. At about 1 fJ a cycle each, 11,515
-flops take 10 mW before gating, and the tree and the rest of the logic add
-about as much again. The block then draws about 40 mW, or 1.5 W/mm2.
+Static IR drop is limited to 2.5% per rail, at the typical corner (0.7 V) with
+the workload's activity on the final netlist. The block draws 89.3 mW there,
+76.3 mW of it in the macros. Each fakeregfile takes 4.9 mW from its Liberty
+view, almost all of it the 1.345 pJ that each edge of its two clock pins
+costs, plus the 1.5 mW that the limits add. The 64x256 macro takes 2.5 mW plus
+3 mW. The logic draws 13.1 mW. A 64x64 macro thus draws 6.4 mW on 234 um2 (27
+W/mm2) and a 32x46 macro the same on 102 um2 (63 W/mm2), against an average of
+about 3 W/mm2 over the whole die. The drop is set by how the grid carries
+current into the macros, and the grid above is sized for that.
 
-The grid is fed at the bump sites, which are modelled in one row along the
-middle of the block on the M9 stripes, VDD over the even stripe pairs and VSS
-over the odd ones, so each rail has a bump every 43.2 um. Each bump is
-modelled as three points 6 um apart on the M9 stripe under its 16 um pad,
-and not as one point. The ASAP7 notes of the sign-off command report 1.3% of
-drop at 1.6 W/mm2 for a model with 50 um between the bumps of a rail, plus
-0.2% for a block's own grid. Scaled to 1.5 W/mm2 this gives
-1.3 x 1.5 / 1.6 + 0.2 = 1.4%, against 2.5%. The limit is reached at
-(2.5 - 0.2) x 1.6 / 1.3 = 2.8 W/mm2, about 75 mW, so the logic may draw about
-55 mW, more than twice the estimate. These figures are estimates, because the
-bumps here stand in a single row rather than on the reference model's
-spacing, and the sign-off analysis with the workload's activity replaces
-them. The 2.5% covers the drop from the bump sites down, and the
-chip's drop above the bumps is its own share.
+With only the core straps above it, a 32x46 macro was fed through a single M6
+strap, by vias of two cuts from the 0.12 um M5 straps, and its pins dropped 70
+mV. The macro grid's M6 and M7 straps give each macro many short paths up, and
+the 5.4 um mesh puts at least three M8 stripes of each net across every macro,
+so that the M7 straps land on M8 over the macro itself. In an analysis of the
+floorplan with the macros at these powers, either change alone left 8 to 10%
+of drop. The mesh also spreads the current of each bump over three M9 stripes
+of its net rather than one.
 
+The grid is fed at bump sites in one row along the middle of the block. The
+pads are 16 um wide at a pitch of 21.6 um, centred between a VDD and a VSS
+stripe of the mesh. The rails alternate from each end of the row inwards, so
+each rail has a bump within one pitch of either end, and the two middle bumps,
+over the control zone, are both VSS. That gives 8 VDD and 9 VSS bumps, 43.2 um
+apart along each rail. Each pad is modelled as three points 6 um apart on
+every M9 stripe of its net under it, and not as one point.
+``scripts/bump_sites.py`` writes these sources from the DEF of a layout, and
+the ``[power]`` table in the sign-off configuration of each outline holds
+them. Run it again whenever the mesh or the outline changes. The 2.5% covers
+the drop from the bump sites down, and the chip's drop above the bumps is its
+own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Grid of run 006
+     - Grid of run 007
+     - Worst place in run 007
+   * - VDD
+     - 10.03% (70.2 mV)
+     - 1.59% (11.2 mV)
+     - write queue payload macro
+   * - VSS
+     - 13.78% (96.4 mV)
+     - 1.64% (11.5 mV)
+     - macro clock buffer beside write buffer 1
+
+These are the sign-off figures of runs/007 on the main outline, at 89.3 mW.
+The run 006 column is fed at the bump sites of that plan, three points on one
+M9 stripe per bump. The short outline has the same grid and bump row and was
+not analysed at sign-off. The drop scales with the load, so the block may draw
+about 136 mW in the same proportions before a rail reaches 2.5%.
 
 Timing budgets
 ==============
