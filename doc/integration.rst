@@ -273,27 +273,61 @@ their pins.
 Hand-off views
 ==============
 
-The Makefile builds these views for each outline from a clean checkout:
+``make views OUTLINE=main`` writes the views of the main outline's final
+layout into ``build/views/main``, and ``OUTLINE=short`` those of the short
+outline into ``build/views/short``. The target builds the layout first where it
+is missing or out of date, so it also works from a clean checkout. It fails
+when any of these files is missing or empty:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed layout, with the macros' layouts merged
-   * - LEF
-     - abstract with pins on M4 and M5 and obstructions on M1 to M7
-   * - Liberty
-     - timing model at the slow and the fast corner, written one corner a
-       session
-   * - netlist
-     - the final Verilog netlist with scan
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - the ``func`` and ``shift`` mode constraints
+   * - ``lpddr6_mc.gds``
+     - the routed layout, with the standard cells' layouts merged
+   * - ``lpddr6_mc.lef``
+     - abstract with the die outline, signal pins on M4 (west edge) and M5
+       (north and south edges), ``VDD`` and ``VSS`` pins on the M9 stripes,
+       and obstructions over the whole block on M1 to M9
+   * - ``lpddr6_mc_slow.lib``, ``lpddr6_mc_fast.lib``
+     - timing models of the ``func`` mode at the slow (SS) and the fast (FF)
+       corner
+   * - ``lpddr6_mc.v``
+     - the final netlist with scan, without fill, tap and decap cells
+   * - ``lpddr6_mc.spef``
+     - parasitics extracted from the routed layout
+   * - ``lpddr6_mc_func.sdc``, ``lpddr6_mc_shift.sdc``
+     - the block's constraints in the ``func`` and ``shift`` modes
+
+The SRAM macros stand in the GDS as empty cells under their own names
+(``fakeregfile_64x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``), and
+the chip's GDS must supply their layouts. The kit's RC rules hold one
+extraction model, so the one SPEF serves both corners.
+
+Each timing model is written in a session that has only its own corner
+loaded, because with both loaded the fast model takes the slow corner's
+delays and hides hold misses at the top. The models give every port's setup
+and hold against ``clk`` or ``reg_clk``, the clock-to-output delays, and the
+insertion delay of each clock as ``min_clock_tree_path`` and
+``max_clock_tree_path``. They are written without the drivers of the block's
+constraints, so the input tables take your own drivers. Setup at a port can
+be negative, because the port registers are clocked one insertion delay
+after the clock pin.
+
+The setup and hold arcs already include the block's on-chip variation derate
+of 5%. The clock-to-output arcs do not, so apply the same derate to the
+block's cell delays in your constraints (0.95 early, 1.05 late). The models
+leave out the exceptions that pass through or end at a named point, such as
+the bound from the resets to ``reg_ack``, and time those paths tighter than
+the block's constraints do.
+
+The SDC files give every port budget against the routed clock tree, with each
+delay referenced to a port register's clock pin (``-reference_pin``), so they
+need none of the project's scripts. The driver lines name the cell without a
+library, so the files also read with the fast libraries alone. Use them to
+time the block on its own with the netlist and the SPEF.
 
 The SRAM macros have typical-only views, so the figures that rest on them
 are estimates, and every path through a macro carries a 10% derate.
