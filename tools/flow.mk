@@ -23,7 +23,9 @@ CTS_INPUTS := flow/cts.mk flow/before_clock_tree.tcl flow/after_clock_tree.tcl f
 ROUTE_INPUTS := flow/route.mk flow/after_global_route.tcl flow/before_detail_route.tcl \
 	flow/after_detail_route.tcl flow/after_fill.tcl
 FINISH_INPUTS := flow/finish.mk flow/before_final_report.tcl flow/after_final_report.tcl
-PLACE_INPUTS = $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS),$(sort $(wildcard flow/*)))
+ECO_INPUTS := flow/eco.tcl
+VIEWS_INPUTS := flow/write_abstract.tcl flow/write_constraints.tcl flow/write_timing_model.tcl
+PLACE_INPUTS = $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(FINISH_INPUTS) $(VIEWS_INPUTS),$(sort $(wildcard flow/*)))
 
 # Global and detailed routing run on more threads than the other stages
 ROUTE_THREADS := 8
@@ -95,6 +97,7 @@ $(LAYOUT_DIR)/$(1).sha256: FORCE
 endef
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stage_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stage_stamp,finish,$(FINISH_INPUTS)))
 
 # Clock tree, with the macro clocks hung on it, and the repair after it
@@ -111,8 +114,16 @@ $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	@echo "layout: detailed route of the $(OUTLINE) outline on $(ROUTE_THREADS) threads"
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 
-$(ROUTED_DB): $(LAYOUT_RESULTS)/5_2_route.odb
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell
+
+# Timing ECO on the filled layout, which stays as 5_3_fillcell.odb. The stages after it read 5_route.odb.
+$(ROUTED_DB): $(LAYOUT_RESULTS)/5_3_fillcell.odb $(LAYOUT_DIR)/eco.sha256
+	@echo "layout: timing ECO of the $(OUTLINE) outline on $(ROUTE_THREADS) threads"
+	rm -f $(LAYOUT_RESULTS)/5_4_eco.odb
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(LAYOUT_RESULTS)/5_4_eco.odb $@
+	$(ORFS) do-5_route.sdc
 
 # Final report on the extracted layout, with the DEF that sign-off reads
 $(FINAL_DEF): $(ROUTED_DB) $(LAYOUT_DIR)/finish.sha256
@@ -139,8 +150,30 @@ final: $(FINAL_GDS)
 routed-picture: $(FINAL_DEF)
 	scripts/layout_picture $(FINAL_DEF) $(LAYOUT_DIR)/routed.png
 
+# Hand-off views of the final layout. Each timing model has a session of its own with one corner loaded,
+# because with both loaded the fast model takes the slow corner's delays.
+VIEWS_DIR := build/views/$(OUTLINE)
+VIEWS := lpddr6_mc.gds lpddr6_mc.lef lpddr6_mc_slow.lib lpddr6_mc_fast.lib lpddr6_mc.v lpddr6_mc.spef \
+	lpddr6_mc_func.sdc lpddr6_mc_shift.sdc
+VIEWS_RUN = $(ORFS) run VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_WORK=$(CURDIR)/$(VIEWS_DIR)/work \
+	LOG_DIR=$(CURDIR)/$(VIEWS_DIR)/work
+
+views: $(FINAL_GDS)
+	@echo "views: hand-off views of the $(OUTLINE) outline in $(VIEWS_DIR)"
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/work
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=func VIEWS_MODE=func
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=shift VIEWS_MODE=shift
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=slow CORNERS=slow
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=fast CORNERS=fast
+	cp $(FINAL_GDS) $(VIEWS_DIR)/lpddr6_mc.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/lpddr6_mc.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/lpddr6_mc.spef
+	@for view in $(VIEWS); do test -s $(VIEWS_DIR)/$$view || { echo "views: $$view was not written"; exit 1; }; done
+
 .PHONY: floorplan place place-detailed place-report place-detailed-report layout-pictures bump-sites FORCE
-.PHONY: cts route final routed-picture
+.PHONY: cts route final routed-picture views
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF) $(PLACED_NETLIST)
 place-detailed: $(DETAILED_DEF)

@@ -85,6 +85,9 @@ sim: FORCE
 	@python3 -c "$$SIM_ARGUMENTS" > $(SIM_DIR)/arguments.f
 	@echo "simulation: +test=$(SIM_TEST), seed $(SIM_SEED), log in $(SIM_DIR)/$(SIM_TEST).log"
 	poppy sim -f $(SIM_DIR)/arguments.f --seed $(SIM_SEED) +test=$(SIM_TEST) 2>&1 | tee $(SIM_DIR)/$(SIM_TEST).log
+	@# The simulator fails only on an error or an assertion, so the bench's own verdict is read as well
+	@grep -q '^BENCH PASS' $(SIM_DIR)/$(SIM_TEST).log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(SIM_TEST).log || \
+		{ echo "simulation: +test=$(SIM_TEST) FAILED, its log has no BENCH PASS"; exit 1; }
 
 .PHONY: FORCE
 FORCE:
