@@ -22,9 +22,9 @@ synth: $(SYNTH_NETLIST)
 # Placed netlist against the RTL
 eqcheck: $(EQCHECK_DIR)/passed
 
-# Design description and bench on the RTL
+# Design description, bench, mutants and coverage on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Constraints and taps of the placed design
 early: $(PLACED_DEF)
@@ -38,14 +38,19 @@ check-floorplan: $(PLACED_DEF)
 model:
 	$(MAKE) -C model model
 
-# Both outlines from the RTL to GDS, the project's own checks, and the whole sign-off of each level. The
-# short outline is placed from the same netlist after the main one, since its pin check compares the two.
+# Both outlines from the RTL to GDS and their hand-off views, the project's own checks, and the whole sign-off
+# of each level. The short outline is placed from the same netlist after the main one, since its pin check
+# compares the two. Every step runs, and the target fails at the end if any step failed.
 signoff:
-	$(MAKE) final eqcheck check-scan check-reset check-vt OUTLINE=main
-	signoff run signoff/lpddr6_mc.toml
-	$(MAKE) check-figures FIGURE_LOGS=build/signoff/lpddr6_mc/bench
-	$(MAKE) final check-floorplan check-vt OUTLINE=short
-	signoff run signoff/lpddr6_mc_short.toml
+	@failed=""; \
+	run() { echo "signoff: $$*"; "$$@" || failed="$$failed; $$*"; }; \
+	run $(MAKE) final views eqcheck check-floorplan check-scan check-reset check-vt OUTLINE=main; \
+	run signoff run signoff/lpddr6_mc.toml; \
+	run $(MAKE) check-figures FIGURE_LOGS=build/signoff/lpddr6_mc/bench; \
+	run $(MAKE) final views check-floorplan check-vt OUTLINE=short; \
+	run signoff run signoff/lpddr6_mc_short.toml; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 clean:
 	rm -rf build/synth build/eqcheck build/sim build/signoff build/layout
