@@ -159,6 +159,26 @@ module metadata_shadow
     end
   end
 
+  // Register each returned beat of an aperture write
+  // The DFI write register stands in the write zone, so each beat takes a cycle of its own to cross the
+  // control zone before it reaches the image and the macro.
+  logic [127:0] returned_beat;
+  logic         return_clk;
+  logic         return_take;
+
+  assign return_take = write_active && (write_countdown == 9'd2 || write_countdown == 9'd1);
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_take | reset),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    returned_beat <= write_data[write_operation.delivery.sub];
+  end
+
   // Hold the image
   logic [255:0] image_q;
   logic         image_clk;
@@ -167,8 +187,8 @@ module metadata_shadow
   logic         image_take_high;
 
   assign image_take_read = operation_read_valid;
-  assign image_take_low = write_active && write_countdown == 9'd2;
-  assign image_take_high = write_active && write_countdown == 9'd1;
+  assign image_take_low = write_active && write_countdown == 9'd1;
+  assign image_take_high = write_active && write_countdown == 9'd0;
 
   clock_gate u_image_gate (
     .clk         (clk),
@@ -182,9 +202,9 @@ module metadata_shadow
     if (image_take_read) begin
       image_q <= merged;
     end else if (image_take_low) begin
-      image_q[127:0] <= write_data[write_operation.delivery.sub];
+      image_q[127:0] <= returned_beat;
     end else if (image_take_high) begin
-      image_q[255:128] <= write_data[write_operation.delivery.sub];
+      image_q[255:128] <= returned_beat;
     end
   end
 
@@ -239,7 +259,9 @@ module metadata_shadow
       ram_address = {read_operation.delivery.sub, read_operation.delivery.bank, read_operation.delivery.slot};
     end else if (operation_merge_valid && operation_merge.write_back && !operation_merge.aperture_write) begin
       ram_address = {operation_merge.sub, operation_merge.bank, operation_merge.slot};
-    end else if (!write_final) begin
+    end else if (write_final) begin
+      ram_write_data = {returned_beat, image_q[127:0]};
+    end else begin
       ram_enable = 1'b0;
       ram_write = 1'b0;
     end
