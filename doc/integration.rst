@@ -102,12 +102,12 @@ the PHY should order their own pins to match. Pins stand no closer than
      - Core (um)
      - Use
    * - main
-     - 354.402 x 74.520
-     - 352.242 x 70.200
+     - 367.956 x 77.490
+     - 365.796 x 73.170
      - first database
    * - short
-     - 354.402 x 69.930
-     - 352.242 x 65.610
+     - 367.956 x 72.900
+     - 365.796 x 68.580
      - the system cache's next stepping, north edge 4.59 um lower
 
 The sizes are computed from the netlist's area for 50% starting utilization,
@@ -265,7 +265,7 @@ Scan
 The block has 16 scan chains of mux-D flops, one clock domain a chain. Chains
 0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``. In shift mode
 (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns. Chains 0 to 14
-hold 762 or 763 flops each and chain 15 holds 80, so a full load takes 763
+hold 770 or 771 flops each and chain 15 holds 80, so a full load takes 771
 shift cycles. ``scan_mode`` = 1 takes both resets straight from
 their pins.
 

@@ -101,8 +101,14 @@ cut to 24 and the scheduler's logic reworked for timing and area.
      - 11,515
      - 197
      - 8,461
+   * - frozen RTL, with synchronous reset assertion and the registered
+       aperture-write return
+     - 62,616
+     - 11,643
+     - 198
+     - 8,665
 
-The SLVT share of the last netlist is 4.9%, against the limit of 25%. Most of
+The SLVT share of the last netlist is 5.4%, against the limit of 25%. Most of
 the cells are scheduling state and the logic that reads it every cycle:
 
 .. list-table::
@@ -206,7 +212,9 @@ in that register.
    * - MWR
      - one read in cycle c + 1, one write in cycle c + WL + 2
      - the write-back is merged into the read, the write data lanes bring
-       back the ORed image, and the write clears load-pending
+       back the ORed image, and the write clears load-pending. Each beat
+       that comes back is registered once on its way from the write zone,
+       and the write takes the second beat from that register.
    * - PRE
      - none
      - the changed marks wait in the open-row flops
@@ -552,18 +560,18 @@ location after global placement.
      - Flops
    * - 0 to 14
      - ``clk``
-     - 762 or 763 each
+     - 770 or 771 each
    * - 15
      - ``reg_clk``
      - 80
 
-That is 11,515 scan flops, every flop of the block. The 8 flops of the four
+That is 11,643 scan flops, every flop of the block. The 8 flops of the four
 reset synchronizers have no clear, so they are swapped and stitched like the
 others, and ``scan_mode`` bypasses them (the reset is then taken straight from
-the pin). The two flops of every bit synchronizer stand next to each other
-in their chain, so no chain ends on the first stage of a synchronizer.
-``scan_en`` reaches the scan flops through a buffer tree. A load of the
-longest chain takes 763 cycles, or 7.6 us at 100 MHz.
+the pin). The two flops of every synchronizer, reset synchronizers included,
+stand next to each other in their chain, so no chain ends on the first stage
+of a synchronizer. ``scan_en`` reaches the scan flops through a buffer tree.
+A load of the longest chain takes 771 cycles, or 7.7 us at 100 MHz.
 
 The flow's constraints leave ``scan_en`` and ``scan_mode`` free, so that
 placement and repair see the shift paths behind the clock gates and repair
@@ -590,13 +598,13 @@ floorplan, so that the measure holds the cells that are placed.
      - Area each (um2)
      - Area (um2)
    * - standard cells as synthesized
-     - 61,233
+     - 62,616
      -
-     - 8,461
-   * - the same, flops counted as scan flops
+     - 8,665
+   * - the same after the floorplan, flops counted as scan flops
      -
      -
-     - 8,496
+     - 9,514
    * - ``fakeregfile_64x64`` (8.36 x 28.0 um)
      - 9
      - 234.08
@@ -612,15 +620,16 @@ floorplan, so that the measure holds the cells that are placed.
    * - total with scan flops
      -
      -
-     - 12,363
+     - 13,381
 
-At 50% the core needs 24,726 um2. At 5:1 with the long edges running east to
-west, that is a height of sqrt(24,726 / 5) = 70.3 um, rounded to 260 rows of
-0.27 um (70.20 um), and a width of 24,726 / 70.20 = 352.2 um, rounded up to
-6,523 sites of 0.054 um (352.242 um). The die has a margin of 20 sites
+At 50% the core needs 26,763 um2. At 5:1 with the long edges running east to
+west, that is a height of sqrt(26,763 / 5) = 73.2 um, rounded to 271 rows of
+0.27 um (73.17 um), and a width of 26,763 / 73.17 = 365.8 um, rounded up to
+6,774 sites of 0.054 um (365.796 um). The die has a margin of 20 sites
 (1.08 um) at the east and west and 8 rows (2.16 um) at the north and south,
 which puts the core's south edge on the M4 track grid, so the die is
-354.402 x 74.520 um.
+367.956 x 77.490 um. The figures are those of the frozen RTL's netlist, as
+the floorplan stage prints them.
 
 The first plan estimated 6,800 um2 of cells (9,000 scan flops and 39,000
 other cells) and a core of 327.78 x 65.34 um. That estimate is superseded by
@@ -630,11 +639,11 @@ Short outline
 -------------
 
 The second database removes 6% of the die height from the north edge, in
-whole rows. That is 0.06 x 74.52 = 4.47 um, rounded to 17 rows (4.59 um),
-which leaves a core of 243 rows (65.61 um) and a die of 354.402 x 69.930 um.
+whole rows. That is 0.06 x 77.49 = 4.65 um, rounded to 17 rows (4.59 um),
+which leaves a core of 254 rows (68.58 um) and a die of 367.956 x 72.900 um.
 With the same netlist the starting utilization rises to
-12,363 / (352.242 x 65.61) = 53.5%. The limit of 56% is held on the same
-measure, which leaves 579 um2, or 6.8% of the cell area, for growth of the
+13,381 / (365.796 x 68.58) = 53.3%. The limit of 56% is held on the same
+measure, which leaves 667 um2, or 7.0% of the cell area, for growth of the
 netlist. The placed figure, which also counts taps, clock buffers and repair,
 is reported beside it. All macros and all south and west pins keep their
 positions, and the north pins keep their order and x positions, so the
