@@ -33,3 +33,16 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 006,4523f61-dirty,main,detailed_route,,,,,0,10474.9,54.85,router violations; 0 antenna violations
 006,4523f61-dirty,main,final,35.1,0.0,5.3,,0,10474.9,54.85,extracted; each corner read its own SPEF
 006,4523f61-dirty,main,signoff,49.0,,5.1,,0,10474.9,54.85,sign-off slack electrical clocks placement routing antenna macros grid; partial run passed
+007,e1a9588-dirty,main,signoff,46.6,,4.5,,0,,,grid over the macros and denser M8 M9 mesh; sign-off IR 1.59% VDD 1.64% VSS; setup and hold from sign-off
+008,e1a9588-dirty,main,final,27.2,0.0,-7.5,,0,,,before the ECO stage; sign-off hold -0.7 ps at FF
+008,e1a9588-dirty,main,final,27.2,0.0,5.1,,0,,,after the ECO stage (8 cells); sign-off hold +4.6 ps at FF
+009,e1a9588,main,signoff,54.6,,-0.7,,0,10569.0,54.94,first whole sign-off; failed structure slack record; IR 7.96% open
+010,b8d9471,main,global_route,16.3,0.0,5.7,,,10596.7,54.99,synchronous reset assertion; before the image register
+010,b8d9471,main,signoff,29.7,,4.6,,0,10597.2,54.99,every check passed but the stale IR pending row
+010,b8d9471,short,global_route,-24.4,-41.7,5.7,,,10560.5,58.52,image path of the shadow missed; detailed route held back
+010,c083163,main,global_route,11.6,0.0,5.0,,,10785.2,55.14,frozen RTL
+010,c083163,main,final,18.0,0.0,5.0,,0,10786.3,55.14,ECO 14 delay cells
+010,c083163,main,signoff,23.0,,4.4,,0,10786.3,55.14,SIGNOFF PASS; IR 1.62%
+010,c083163,short,global_route,26.0,0.0,5.0,,,10907.2,59.29,frozen RTL
+010,c083163,short,final,24.8,0.0,5.0,,0,10908.1,59.30,ECO 8 delay cells
+010,c083163,short,signoff,50.5,,4.6,,0,10908.1,59.30,SIGNOFF PASS; IR 1.79%
