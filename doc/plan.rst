@@ -483,6 +483,13 @@ its valid, or the DFI command register could change in the middle of a
 write's data phase. With ``scan_mode`` = 1 each synchronizer passes its pin
 straight through, so that the tester controls every reset.
 
+The constraints start each pin at an edge of its own clock, bound its paths to
+one ``clk`` period and take away their hold check, because a pin may change at
+any time against either clock and only the synchronizer's first flop samples
+it in function mode. The bench's reset runs stand behind that exception: they
+move both pins between clock edges in mid-traffic and check that every output
+changes only just after an edge of its own clock.
+
 The controller reset is also synchronized into ``reg_clk``, so that
 ``reg_ack`` is held low and an acknowledge in flight is discarded while the
 controller is in reset. The register port's ``clk`` side takes its reset from
