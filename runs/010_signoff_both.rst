@@ -85,3 +85,13 @@ applicable; the next whole run compares its figures with that file.
 
 Not checked here: the feed points of both levels were written from the layouts of run 007, whose bump row sat
 0.27 um lower on a die 0.54 um shorter; the points still lie on the M9 stripes, which run north to south.
+
+Release run
+-----------
+
+``make signoff`` then ran in a clean clone of commit 1cd8220 with an empty build folder. It rebuilt both
+outlines from the RTL, wrote their views, ran the equivalence, floorplan, scan shift, reset, threshold share and
+figure checks, and gave SIGNOFF PASS on both levels, this time with the record check comparing every figure
+with ``runs/signoff.csv`` (22 of 22 items on each level). The figures were identical to the ones above. The
+whole run took 74 minutes.
+
