@@ -103,3 +103,9 @@ still has and the grid does not touch. It holds a 1.125 ns maximum delay against
 1.64%, and its sources in ``signoff/lpddr6_mc_short.toml`` come from the DEF of that floorplan. The sign-off
 ``drc`` check was not run, so the cut spacing of the new M6 to M7 and M7 to M8 vias over the macros is judged
 only by the router's checker. Current density was not judged, since ASAP7 gives no limit.
+
+Picture
+-------
+
+``runs/images/007_main_routed.png`` shows the routed main outline on the new grid, drawn from the layout of
+this run.

@@ -106,3 +106,6 @@ logic checks were not run on the ECO's layout, and the routed netlist with the n
 the RTL. The router's stop on pins without access, seen elsewhere on ECOs of this kit, did not occur here, and
 the stage has no recovery for it. The setup repair of the stage has only run on the test with the raised
 uncertainty. The short outline was not built with the stage.
+
+No picture was kept for this run: the ECO moved or added under 20 cells, and its layout folder was rebuilt by
+later runs. Run 010 has the pictures of the routed outlines with the ECO stage in the flow.

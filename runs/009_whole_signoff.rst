@@ -59,3 +59,7 @@ The record check needs one whole run with ``--record``, which the release run ma
 
 Not checked here: the short outline, which went through routing on the same commit (setup +39.6 ps, hold
 -5.5 ps at the flow's final report, 0 router violations) but not through sign-off.
+
+No picture of this layout was kept, because the build folder was rebuilt from the next commits before one was
+drawn. It differs from run 006 (``runs/images/006_main_routed.png``) only in its netlist, and run 010 has the
+pictures of the layouts that followed.
