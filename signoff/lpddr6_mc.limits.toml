@@ -94,3 +94,8 @@ max = 7
 [[goal]]
 figure = "bench_read_return_cycles"
 max = 5
+
+# outline at 50% starting utilization, 367.956 x 77.490 um
+[[goal]]
+figure = "die_area_um2"
+max = 28520
