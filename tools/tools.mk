@@ -6,7 +6,7 @@ SYNTH_DIR := build/synth
 
 # Stamps are written under a name of their own make process, so that makes side by side never share one
 STAMP_SUFFIX := $(shell echo $$PPID)
-EQCHECK_DIR := build/eqcheck
+EQUIVALENCE_DIR := build/equivalence
 SIM_DIR := build/sim
 
 # RTL files in compile order, from the design description
@@ -38,7 +38,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Stamp equivalence inputs by content
-$(EQCHECK_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(PLACED_NETLIST) FORCE
+$(EQUIVALENCE_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(PLACED_NETLIST) FORCE
 	@mkdir -p $(@D)
 	@{ eqcheck --version; sha256sum $(RTL_FILES) $(PLACED_NETLIST) tools/eqcheck.yaml tools/remove_ports.py; } > $@.$(STAMP_SUFFIX)
 	@if cmp -s $@.$(STAMP_SUFFIX) $@; then rm $@.$(STAMP_SUFFIX); else mv $@.$(STAMP_SUFFIX) $@; fi
@@ -46,26 +46,26 @@ $(EQCHECK_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(PLACED_NETLIST) FORCE
 # Prove the placed netlist equal to the RTL, guided by the stages of synthesis. The checker refuses paths
 # through a link and inputs in its own folder, so it runs in the real folder with its inputs one level below.
 # The RTL ties the scan outputs to zero, so neither design is compared on them.
-$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
-	rm -rf $(EQCHECK_DIR)/inputs $@
-	mkdir -p $(EQCHECK_DIR)/inputs
+$(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
+	rm -rf $(EQUIVALENCE_DIR)/inputs $@
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(NETLIST_LIBS)) --remove-port scan_out \
-		--findings $(EQCHECK_DIR)/inputs/findings.txt -o $(EQCHECK_DIR)/inputs/reference.v $(RTL_FILES)
-	python3 tools/remove_ports.py $(PLACED_NETLIST) $(EQCHECK_DIR)/inputs/placed.v $(TOP) scan_out
-	cp -rl $$(realpath $(SYNTH_DIR)/stages) $(EQCHECK_DIR)/inputs/stages
-	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
-	echo "liberty_files: [$$(echo $(NETLIST_LIBS) | sed 's/ /, /g')]" >> $(EQCHECK_DIR)/job.yaml
+		--findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES)
+	python3 tools/remove_ports.py $(PLACED_NETLIST) $(EQUIVALENCE_DIR)/inputs/placed.v $(TOP) scan_out
+	cp -rl $$(realpath $(SYNTH_DIR)/stages) $(EQUIVALENCE_DIR)/inputs/stages
+	cp tools/eqcheck.yaml $(EQUIVALENCE_DIR)/job.yaml
+	echo "liberty_files: [$$(echo $(NETLIST_LIBS) | sed 's/ /, /g')]" >> $(EQUIVALENCE_DIR)/job.yaml
 
 # An x that the RTL leaves (a read past an array's end, say) may match any value of the netlist, since
 # synthesis is free to choose one there. Elsewhere the netlist must agree whatever an x holds.
-	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/inputs/findings.txt; then \
-		echo "golden_x: dont_care" >> $(EQCHECK_DIR)/job.yaml; \
+	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/inputs/findings.txt; then \
+		echo "golden_x: dont_care" >> $(EQUIVALENCE_DIR)/job.yaml; \
 	else \
-		echo "golden_x: free" >> $(EQCHECK_DIR)/job.yaml; \
+		echo "golden_x: free" >> $(EQUIVALENCE_DIR)/job.yaml; \
 	fi
 
-	@echo "equivalence: $(PLACED_NETLIST) against the RTL, log in $(EQCHECK_DIR)/eqcheck.log"
-	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
+	@echo "equivalence: $(PLACED_NETLIST) against the RTL, log in $(EQUIVALENCE_DIR)/eqcheck.log"
+	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml
 	touch $@
 
 # Run one bench test in the simulator, four-state, with the macro and cell models as library files
