@@ -14,13 +14,13 @@ include tools/flow.mk
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: synth eqcheck bench early check-floorplan model signoff clean
+.PHONY: synth equivalence bench early check-floorplan model signoff clean
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
 # Placed netlist against the RTL
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence: $(EQUIVALENCE_DIR)/passed
 
 # Design description, bench, mutants and coverage on the RTL
 bench:
@@ -44,7 +44,7 @@ model:
 signoff:
 	@failed=""; \
 	run() { echo "signoff: $$*"; "$$@" || failed="$$failed; $$*"; }; \
-	run $(MAKE) final views eqcheck check-floorplan check-scan check-reset check-vt OUTLINE=main; \
+	run $(MAKE) final views equivalence check-floorplan check-scan check-reset check-vt OUTLINE=main; \
 	run signoff run signoff/lpddr6_mc.toml; \
 	run $(MAKE) check-figures FIGURE_LOGS=build/signoff/lpddr6_mc/bench; \
 	run $(MAKE) final views check-floorplan check-vt OUTLINE=short; \
@@ -53,4 +53,4 @@ signoff:
 	echo "signoff: every step passed"
 
 clean:
-	rm -rf build/synth build/eqcheck build/sim build/signoff build/layout
+	rm -rf build/synth build/equivalence build/sim build/signoff build/layout
