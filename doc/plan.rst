@@ -591,10 +591,15 @@ Floorplan
 Outline
 -------
 
-The outline is sized by a script from the synthesized netlist for 50%
-starting utilization, that is cell area plus macro area over the core area.
-Each flop counts at the size of the scan flop that replaces it after the
-floorplan, so that the measure holds the cells that are placed.
+The outline was sized for 50% starting utilization of the frozen RTL's
+netlist, that is cell area plus macro area over the core area. Each flop
+counts at the size of the scan flop that replaces it after the floorplan, so
+that the measure holds the cells that are placed. The resulting die and core
+stand as numbers in the floorplan settings, so a later netlist change (a
+functional ECO or a derivative) moves no pin, macro or strap. The floorplan
+stage prints the starting utilization that a netlist gives in the fixed
+outline and stops if it is over 50.5% in the main outline or 56% in the short
+one.
 
 .. list-table::
    :header-rows: 1
@@ -635,8 +640,8 @@ west, that is a height of sqrt(26,763 / 5) = 73.2 um, rounded to 271 rows of
 6,774 sites of 0.054 um (365.796 um). The die has a margin of 20 sites
 (1.08 um) at the east and west and 8 rows (2.16 um) at the north and south,
 which puts the core's south edge on the M4 track grid, so the die is
-367.956 x 77.490 um. The figures are those of the frozen RTL's netlist, as
-the floorplan stage prints them.
+367.956 x 77.490 um (28,513 um2). The figures are those of the frozen RTL's
+netlist, as the floorplan stage prints them.
 
 The first plan estimated 6,800 um2 of cells (9,000 scan flops and 39,000
 other cells) and a core of 327.78 x 65.34 um. That estimate is superseded by
@@ -645,13 +650,17 @@ the netlist above.
 Short outline
 -------------
 
-The second database removes 6% of the die height from the north edge, in
-whole rows. That is 0.06 x 77.49 = 4.65 um, rounded to 17 rows (4.59 um),
-which leaves a core of 254 rows (68.58 um) and a die of 367.956 x 72.900 um.
-With the same netlist the starting utilization rises to
-13,381 / (365.796 x 68.58) = 53.3%. The limit of 56% is held on the same
-measure, which leaves 667 um2, or 7.0% of the cell area, for growth of the
-netlist. The placed figure, which also counts taps, clock buffers and repair,
+The second database removes at least 6% of the main die's height from the
+north edge, in whole rows, so that the cache slice to the north can be
+placed against the new edge. That is 0.06 x 77.49 = 4.649 um, rounded up to
+18 rows (4.86 um, 6.27%), which leaves a core of 253 rows (68.31 um) and a
+die of 367.956 x 72.630 um. Rounding to the nearest row (17 rows, 4.59 um)
+would remove only 5.92% and leave the die 60 nm too tall. The floorplan
+stage derives the short outline from the main die, and the floorplan check
+fails when less than 6% is removed. With the same netlist the starting
+utilization rises to 13,381 / (365.796 x 68.31) = 53.6%. The limit of 56% is
+held on the same measure, which leaves 612 um2, or 6.4% of the cell area,
+for growth of the netlist. The placed figure, which also counts taps, clock buffers and repair,
 is reported beside it. All macros and all south and west pins keep their
 positions, and the north pins keep their order and x positions, so the
 short outline loses only northern rows.

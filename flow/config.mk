@@ -31,6 +31,14 @@ export GDS_ALLOW_EMPTY = fake.*
 # scan twin, and every flop must be swappable for scan. SDFH stays free so that repairs can size scan flops.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
+# Outline in um. The main die and core were sized for 50% starting utilization of the frozen netlist, as the
+# plan derives them. The short outline takes whole rows off the north edge, at least 6% of the main die's
+# height, and its starting utilization must stay at or under 56%.
+export MAIN_DIE_AREA = 0 0 367.956 77.490
+export MAIN_CORE_AREA = 1.080 2.160 366.876 75.330
+export SHORT_REMOVED_SHARE = 0.06
+export MAX_START_UTILIZATION = $(if $(filter short,$(OUTLINE)),56,50.5)
+
 # Floorplan: outline, scan flops, macros, taps, grid and pins
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/before_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

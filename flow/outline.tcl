@@ -29,41 +29,42 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Size the main core for 50% starting utilization at 5:1
-set utilization 0.50
-set aspect 5.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+# Take the main outline from the settings. The die and core were sized once for 50% starting utilization of
+# the frozen netlist, so a later netlist change moves no pin or macro.
+lassign $::env(MAIN_DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(MAIN_CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set rows [expr {round(($core_y1 - $core_y0) / $row_height)}]
+set sites [expr {round(($core_x1 - $core_x0) / $site_width)}]
+if {abs($rows * $row_height - ($core_y1 - $core_y0)) > 1e-6 || abs($sites * $site_width - ($core_x1 - $core_x0)) > 1e-6} {
+    error "outline: the main core is not a whole number of rows and sites"
+}
 
-# Keep a margin between core and die for the pins' first wires. Eight rows put the core's south edge on the M4
-# track grid too, so a macro flush with it has its pins on tracks.
-set margin_x [expr {20 * $site_width}]
-set margin_y [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-# Take whole rows off the north edge for the short outline
+# Take whole rows off the north edge for the short outline, at least the stated share of the main die's height
+set main_height [expr {$die_y1 - $die_y0}]
 if {$::env(OUTLINE) eq "short"} {
-    set removed_rows [expr {round(0.06 * $die_height / $row_height)}]
+    set removed_rows [expr {int(ceil($::env(SHORT_REMOVED_SHARE) * $main_height / $row_height - 1e-9))}]
     set rows [expr {$rows - $removed_rows}]
-    set core_height [expr {$rows * $row_height}]
-    set die_height [expr {$core_height + 2 * $margin_y}]
-    puts "outline: short, $removed_rows rows ([format %.2f [expr {$removed_rows * $row_height}]] um) off the north edge"
+    set removed [expr {$removed_rows * $row_height}]
+    set die_y1 [expr {$die_y1 - $removed}]
+    set core_y1 [expr {$core_y1 - $removed}]
+    puts [format "outline: short, %d rows (%.2f um, %.2f%% of the main die's height) off the north edge" \
+        $removed_rows $removed [expr {100.0 * $removed / $main_height}]]
 } elseif {$::env(OUTLINE) ne "main"} {
     error "outline: OUTLINE must be main or short, not $::env(OUTLINE)"
 }
 
-# Report the derivation
+# Report the outline and the starting utilization that results
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set start [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "outline: core %.3f x %.3f um (%d sites x %d rows), die %.3f x %.3f um" \
-    $core_width $core_height $sites $rows $die_width $die_height]
-puts [format "outline: starting utilization %.1f%%, aspect %.2f" $start [expr {$core_width / $core_height}]]
+    $core_width $core_height $sites $rows [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+puts [format "outline: starting utilization %.2f%%, aspect %.2f" $start [expr {$core_width / $core_height}]]
+if {$start > $::env(MAX_START_UTILIZATION)} {
+    error [format "outline: starting utilization %.2f%% is over %s%%" $start $::env(MAX_START_UTILIZATION)]
+}
 
 # Hand the outline to the floorplan step
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-    [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" $die_x0 $die_y0 $die_x1 $die_y1]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]

@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed controller layout."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -495,6 +496,7 @@ def main():
             max(row[1] for row in layout["rows"]) / dbu + sizes_site_height(layout))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     print(f"check_floorplan: core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
+    check_outline(args.outline, die, core, reference, settings, sizes_site_height(layout), results)
 
     # Utilization at the start and after placement, on one measure
     unknown = sorted({component[0] for component in layout["components"].values() if component[0] not in sizes})
@@ -594,8 +596,7 @@ def main():
                 problems.append(f"{name} stands {offset:.2f} um from the centre of the north edge")
     short_top = core[3]
     if args.outline == "main":
-        row_height = sizes_site_height(layout)
-        short_top -= round(SHORT_REMOVED * (die[3] - die[1]) / row_height) * row_height
+        short_top -= removed_rows(die[3] - die[1], sizes_site_height(layout)) * sizes_site_height(layout)
     for name, pin in signal_pins.items():
         if pin_side(pin, layout["die"]) == "west" and pin["y"] / dbu > short_top:
             problems.append(f"{name} stands above the short outline's core ({short_top:.3f} um)")
@@ -658,6 +659,52 @@ def main():
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
+
+
+def removed_rows(main_height, row_height):
+    """Whole rows that the short outline takes off: at least the stated share of the main die's height."""
+    return math.ceil(SHORT_REMOVED * main_height / row_height - 1e-9)
+
+
+def check_outline(outline, die, core, reference, settings, row_height, results):
+    """The main die and core as the settings give them, and the short die cut by at least 6% of the main
+    die's height at its north edge alone."""
+    problems = []
+    try:
+        wanted_die = [float(value) for value in settings["MAIN_DIE_AREA"].split()]
+        wanted_core = [float(value) for value in settings["MAIN_CORE_AREA"].split()]
+    except (KeyError, ValueError):
+        results.report("outline", ["MAIN_DIE_AREA or MAIN_CORE_AREA is missing or unreadable in the settings"])
+        return
+    if outline == "short":
+        if reference is None:
+            results.report("outline", ["the short outline needs the main outline's DEF"])
+            return
+        main_die = [value / reference["dbu"] for value in reference["die"]]
+        if any(abs(a - b) > 1e-3 for a, b in zip(main_die, wanted_die)):
+            problems.append(f"the main outline's die {main_die} differs from the settings {wanted_die}")
+        main_height = main_die[3] - main_die[1]
+        removed = main_height - (die[3] - die[1])
+        share = 100.0 * removed / main_height
+        rows = removed / row_height
+        if removed < SHORT_REMOVED * main_height - 1e-6:
+            problems.append(f"{removed:.3f} um ({share:.2f}%) of the main die's height is removed, "
+                            f"less than {100 * SHORT_REMOVED:.0f}% ({SHORT_REMOVED * main_height:.3f} um)")
+        if abs(rows - round(rows)) > 1e-3:
+            problems.append(f"{removed:.3f} um removed is not a whole number of rows")
+        if [die[0], die[1], die[2]] != main_die[:3]:
+            problems.append(f"the die moved at an edge other than the north one: {die} against {main_die}")
+        if [core[0], core[1], core[2]] != wanted_core[:3] or abs(wanted_core[3] - core[3] - removed) > 1e-3:
+            problems.append(f"the core {core} is not the main core {wanted_core} less {removed:.3f} um at the north")
+        detail = (f"(die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {removed:.3f} um or {share:.2f}% of "
+                  f"the main die's {main_height:.3f} um removed, {rows:.0f} rows)")
+    else:
+        if any(abs(a - b) > 1e-3 for a, b in zip(die, wanted_die)):
+            problems.append(f"die {die} differs from the settings {wanted_die}")
+        if any(abs(a - b) > 1e-3 for a, b in zip(core, wanted_core)):
+            problems.append(f"core {core} differs from the settings {wanted_core}")
+        detail = f"(die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um as set)"
+    results.report("outline", problems, detail)
 
 
 def sizes_site_height(layout):
