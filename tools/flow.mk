@@ -24,7 +24,6 @@ ROUTE_INPUTS := flow/route.mk flow/after_global_route.tcl flow/before_detail_rou
 	flow/after_detail_route.tcl flow/after_fill.tcl
 FINISH_INPUTS := flow/finish.mk flow/before_final_report.tcl flow/after_final_report.tcl
 ECO_INPUTS := flow/eco.tcl
-VIEWS_INPUTS := flow/write_abstract.tcl flow/write_constraints.tcl flow/write_timing_model.tcl
 PLACE_INPUTS = $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(FINISH_INPUTS) $(VIEWS_INPUTS),$(sort $(wildcard flow/*)))
 
 # Global and detailed routing run on more threads than the other stages
@@ -150,30 +149,8 @@ final: $(FINAL_GDS)
 routed-picture: $(FINAL_DEF)
 	scripts/layout_picture $(FINAL_DEF) $(LAYOUT_DIR)/routed.png
 
-# Hand-off views of the final layout. Each timing model has a session of its own with one corner loaded,
-# because with both loaded the fast model takes the slow corner's delays.
-VIEWS_DIR := build/views/$(OUTLINE)
-VIEWS := lpddr6_mc.gds lpddr6_mc.lef lpddr6_mc_slow.lib lpddr6_mc_fast.lib lpddr6_mc.v lpddr6_mc.spef \
-	lpddr6_mc_func.sdc lpddr6_mc_shift.sdc
-VIEWS_RUN = $(ORFS) run VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_WORK=$(CURDIR)/$(VIEWS_DIR)/work \
-	LOG_DIR=$(CURDIR)/$(VIEWS_DIR)/work
-
-views: $(FINAL_GDS)
-	@echo "views: hand-off views of the $(OUTLINE) outline in $(VIEWS_DIR)"
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/work
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=func VIEWS_MODE=func
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=shift VIEWS_MODE=shift
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=slow CORNERS=slow
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=fast CORNERS=fast
-	cp $(FINAL_GDS) $(VIEWS_DIR)/lpddr6_mc.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/lpddr6_mc.v
-	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/lpddr6_mc.spef
-	@for view in $(VIEWS); do test -s $(VIEWS_DIR)/$$view || { echo "views: $$view was not written"; exit 1; }; done
-
 .PHONY: floorplan place place-detailed place-report place-detailed-report layout-pictures bump-sites FORCE
-.PHONY: cts route final routed-picture views
+.PHONY: cts route final routed-picture
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF) $(PLACED_NETLIST)
 place-detailed: $(DETAILED_DEF)
