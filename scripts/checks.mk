@@ -9,17 +9,20 @@ RTL_KIT_CELLS := $(sort $(shell grep -ho '[A-Za-z0-9]*_ASAP7_75t_S\?[LR]' $(RTL_
 include tools/checks.mk
 
 .PHONY: checks checks-bad check-scan check-reset check-vt check-figures \
-	check-scan-bad check-reset-bad check-vt-bad check-figures-bad
+	check-scan-bad check-reset-bad check-vt-bad check-figures-bad \
+	checks-final check-scan-final check-scan-final-bad check-vt-final
 
 checks: check-scan check-reset check-vt check-figures
 checks-bad: check-scan-bad check-reset-bad check-vt-bad check-figures-bad
 
 # Pass only when a check fails on its bad input with the expected message
+BAD_LOG_DIR = $(CHECKS_DIR)
+
 define expect_failure
 	@echo "$@: running the check on its bad input"
-	@if $(1) > $(CHECKS_DIR)/$@.log 2>&1; then cat $(CHECKS_DIR)/$@.log; echo "$@: FAIL, the bad input passed"; exit 1; fi
-	@cat $(CHECKS_DIR)/$@.log
-	@grep -q "$(2)" $(CHECKS_DIR)/$@.log || { echo "$@: FAIL, the check failed without '$(2)'"; exit 1; }
+	@if $(1) > $(BAD_LOG_DIR)/$@.log 2>&1; then cat $(BAD_LOG_DIR)/$@.log; echo "$@: FAIL, the bad input passed"; exit 1; fi
+	@cat $(BAD_LOG_DIR)/$@.log
+	@grep -q "$(2)" $(BAD_LOG_DIR)/$@.log || { echo "$@: FAIL, the check failed without '$(2)'"; exit 1; }
 	@echo "$@: PASS, the check failed on its bad input as it must"
 endef
 
@@ -50,6 +53,28 @@ check-scan: $(CHECKS_DIR)/scan/simulation.log
 check-scan-bad: $(CHECKS_DIR)/scan_bad/simulation.log
 	$(call expect_failure,python3 scripts/scan_shift.py judge --out $(CHECKS_DIR)/scan_bad,never reaches scan_out)
 
+# Scan shift and SLVT share of the delivered netlist and DEF of the outline in hand, each outline in a folder
+# of its own. The final DEF is read but never named as a prerequisite, because its rule would restart the
+# layout. Run the layout first where these files are missing.
+FINAL_CHECKS_DIR := $(CHECKS_DIR)/final/$(OUTLINE)
+FINAL_NETLIST := $(LAYOUT_RESULTS)/6_final.v
+
+checks-final: check-scan-final check-vt-final
+
+$(FINAL_CHECKS_DIR)/scan_cells.v: $(FINAL_NETLIST) scripts/liberty_models.py
+	python3 scripts/liberty_models.py --netlist $< $(CHECK_CELL_ARGUMENTS) -o $@
+
+$(FINAL_CHECKS_DIR)/scan/files.f $(FINAL_CHECKS_DIR)/scan_bad/files.f: $(FINAL_NETLIST) $(FINAL_CHECKS_DIR)/scan_cells.v FORCE
+	python3 scripts/scan_shift.py prepare $(FINAL_NETLIST) --cells $(FINAL_CHECKS_DIR)/scan_cells.v \
+		$(CHECK_MODEL_ARGUMENTS) --out $(@D) $(if $(findstring scan_bad,$@),--bad-input $(SCAN_BAD_INPUT))
+
+check-scan-final: $(FINAL_CHECKS_DIR)/scan/simulation.log
+	python3 scripts/scan_shift.py judge --out $(FINAL_CHECKS_DIR)/scan
+
+check-scan-final-bad: BAD_LOG_DIR = $(FINAL_CHECKS_DIR)
+check-scan-final-bad: $(FINAL_CHECKS_DIR)/scan_bad/simulation.log
+	$(call expect_failure,python3 scripts/scan_shift.py judge --out $(FINAL_CHECKS_DIR)/scan_bad,never reaches scan_out)
+
 # Four-state reset of the RTL and the synthesized netlist, with each reset released first
 RESET_ORDERS := controller_first register_first
 RESET_RUNS := $(foreach design,rtl synth,$(foreach order,$(RESET_ORDERS),$(CHECKS_DIR)/reset/$(design)_$(order)))
@@ -77,6 +102,10 @@ VT_DESIGN ?= $(PLACED_DEF)
 
 check-vt: $(VT_DESIGN)
 	python3 scripts/vt_share.py $(VT_DESIGN)
+
+check-vt-final:
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	python3 scripts/vt_share.py $(FINAL_DEF) | tee $(FINAL_CHECKS_DIR)/vt_share.log
 
 check-vt-bad:
 	@mkdir -p $(CHECKS_DIR)

@@ -52,6 +52,12 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
         for port, net in ASSIGN.findall(body):
             self.loads.setdefault(net, []).append(("PORT", port))
+
+        # Count an output port that a cell drives directly, as an output buffer does, as a load of its net
+        for direction, name, width in self.ports:
+            if direction == "output":
+                for bit in [f"{name}[{index}]" for index in range(width)] if width > 1 else [name]:
+                    self.loads.setdefault(bit, []).append(("PORT", bit))
         self.models = models
 
     def kind(self, instance):
@@ -67,7 +73,7 @@ class Netlist:
         return None
 
     def scan_sinks(self, net):
-        """Scan inputs and ports that a net reaches through buffers and inverters, with the inversions."""
+        """Scan inputs and scan outputs that a net reaches through buffers and inverters, with the inversions."""
         found = []
         pending = [(net, 0)]
         seen = set()
@@ -78,7 +84,9 @@ class Netlist:
             seen.add(net)
             for owner, pin in self.loads.get(net, []):
                 if owner == "PORT":
-                    found.append((owner, pin, inversions))
+                    # A functional output can share a buffer with a scan link, so only scan outputs end a link
+                    if pin.startswith("scan_out["):
+                        found.append((owner, pin, inversions))
                     continue
                 kind = self.kind(owner)
                 if kind in ("buffer", "inverter"):
