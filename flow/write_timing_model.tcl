@@ -35,3 +35,20 @@ read_sdc $copies/lpddr6_mc_func.sdc
 # Write the model. The setup and hold arcs keep the constraints' derates, and the clock-to-output arcs do not.
 write_timing_model -library_name lpddr6_mc_$model_corner $::env(VIEWS_DIR)/lpddr6_mc_$model_corner.lib
 puts "views: timing model at the $model_corner corner written"
+
+# Give the model the block's outline as its area. The timer writes the sum of the cell areas, about half of
+# the outline, and a chip flow that reads area from Liberty would count the block too small.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set outline_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set model $::env(VIEWS_DIR)/lpddr6_mc_$model_corner.lib
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {[regsub {(\n\s*area : )[0-9.]+;} $text "\\1$outline_area;" text] != 1} {
+    error "views: no cell area found in $model"
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+puts "views: model area set to the outline, $outline_area um2"
