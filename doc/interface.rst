@@ -41,8 +41,9 @@ Ports
 The budget of a port is the part of the clock period used outside the block.
 An input with a budget of 560 ps arrives up to 560 ps after the rising edge,
 and an output with a budget of 560 ps must be valid 560 ps before the next
-rising edge. Budgets are counted from the mean clock arrival at the block's
-port registers. The minimum outside delay is 0 for all ports.
+rising edge. Budgets are counted from the mean clock arrival over all
+registers of the port's clock, and the port registers stand within 30 ps of
+that mean. The minimum outside delay is 0 for all ports.
 
 AXI4 slave, north edge
 ----------------------

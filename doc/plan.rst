@@ -718,7 +718,7 @@ east the north edge carries W, AW and B, then ``clk`` and ``rst_n`` at the
 centre, AR, and R. The south edge carries the write lanes, the command pins
 of both subchannels centred on the die, and the read lanes. The west pins
 are centred on the macro band, from 20.65 to 41.77 um above the die's south
-edge, well below the short outline's core top at 67.77 um.
+edge, well below the short outline's core top at 70.47 um.
 
 Zones
 -----
@@ -966,7 +966,8 @@ and the setup uncertainty.
 
 Every AXI and DFI port is registered at the pin, and each port register is
 placed beside its pin so that its clock arrival stays within 30 ps of the
-mean, the sign-off limit for port skew on ASAP7. The inside budgets then hold
+mean, the flow's own target, well inside the sign-off limit for port skew
+(5% of the period, 56.25 ps). The inside budgets then hold
 a flop's clock-to-output and a buffer with more than 300 ps to spare. The W
 inputs reach at most a few gates before their flops, because everything that
 depends only on the ingress state is settled before they arrive.
