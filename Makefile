@@ -13,6 +13,7 @@ CONFIG := signoff/$(LEVEL).toml
 include tools/flow.mk
 include tools/views.mk
 include tools/tools.mk
+include tools/reports.mk
 include scripts/checks.mk
 
 .PHONY: synth equivalence bench early check-floorplan model signoff clean
@@ -40,7 +41,7 @@ model:
 	$(MAKE) -C model model
 
 # Both outlines from the RTL to GDS and their hand-off views, the project's own checks on each outline's final
-# netlist and DEF, and the whole sign-off of each level. The short outline is placed from the same netlist after
+# netlist and DEF, the hold buffer report, and the whole sign-off of each level. The short outline is placed from the same netlist after
 # the main one, since its pin check compares the two. Every step runs, and the target fails at the end if any
 # step failed. RELEASE=1 runs the sign-off with its release bars.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
@@ -49,11 +50,11 @@ signoff:
 	@failed=""; \
 	run() { echo "signoff: $$*"; "$$@" || failed="$$failed; $$*"; }; \
 	run $(MAKE) final views equivalence check-floorplan check-scan check-reset check-vt OUTLINE=main; \
-	run $(MAKE) checks-final OUTLINE=main; \
+	run $(MAKE) checks-final hold-classes OUTLINE=main; \
 	run signoff run signoff/lpddr6_mc.toml $(SIGNOFF_FLAGS); \
 	run $(MAKE) check-figures FIGURE_LOGS=build/signoff/lpddr6_mc/bench; \
 	run $(MAKE) final views check-floorplan OUTLINE=short; \
-	run $(MAKE) checks-final OUTLINE=short; \
+	run $(MAKE) checks-final hold-classes OUTLINE=short; \
 	run signoff run signoff/lpddr6_mc_short.toml $(SIGNOFF_FLAGS); \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
