@@ -41,9 +41,9 @@ model:
 	$(MAKE) -C model model
 
 # Both outlines from the RTL to GDS and their hand-off views, the project's own checks on each outline's final
-# netlist and DEF, the hold buffer report, and the whole sign-off of each level. The short outline is placed from the same netlist after
-# the main one, since its pin check compares the two. Every step runs, and the target fails at the end if any
-# step failed. RELEASE=1 runs the sign-off with its release bars.
+# netlist and DEF, the hold buffer report, and the whole sign-off of each level. The short outline is placed
+# from the same netlist after the main one, since its pin check compares the two. Every step runs, and the
+# target fails at the end if any step failed. RELEASE=1 runs the sign-off with its release bars.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
 signoff:
