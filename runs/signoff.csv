@@ -26,16 +26,16 @@ lpddr6_mc_short,bench_read_command_cycles,6
 lpddr6_mc_short,bench_read_return_cycles,5
 lpddr6_mc_short,bench_sustained_bytes_per_cycle,18.436
 lpddr6_mc_short,bench_zeroed_write_bytes_per_cycle,24.745
-lpddr6_mc_short,cell_area_um2,10908.1
-lpddr6_mc_short,core_area_um2,25086.3
-lpddr6_mc_short,die_area_um2,26824
+lpddr6_mc_short,cell_area_um2,10809.7
+lpddr6_mc_short,core_area_um2,24987.5
+lpddr6_mc_short,die_area_um2,26724.6
 lpddr6_mc_short,excepted_endpoints,12347
 lpddr6_mc_short,exceptions,12
-lpddr6_mc_short,hold_slack_ns,0.004569
+lpddr6_mc_short,hold_slack_ns,0.004611
 lpddr6_mc_short,max_delays_ns,11.125
 lpddr6_mc_short,period_ns,1.125
-lpddr6_mc_short,power_mw,89.3616
-lpddr6_mc_short,setup_slack_ns,0.050491
+lpddr6_mc_short,power_mw,89.5093
+lpddr6_mc_short,setup_slack_ns,0.035721
 lpddr6_mc_short,synth_cells,62616
 lpddr6_mc_short,timed_endpoints,50333
-lpddr6_mc_short,wire_length_um,729991
+lpddr6_mc_short,wire_length_um,733292
