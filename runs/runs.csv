@@ -46,3 +46,9 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 010,c083163,short,global_route,26.0,0.0,5.0,,,10907.2,59.29,frozen RTL
 010,c083163,short,final,24.8,0.0,5.0,,0,10908.1,59.30,ECO 8 delay cells
 010,c083163,short,signoff,50.5,,4.6,,0,10908.1,59.30,SIGNOFF PASS; IR 1.79%
+011,c6ab1b1,main,global_route,11.6,0.0,5.0,,,10785.2,55.14,outline fixed in the settings; same layout as run 010
+011,c6ab1b1,main,final,18.0,0.0,5.0,,0,10786.3,55.14,ECO 14 delay cells
+011,c6ab1b1,main,signoff,23.0,,4.4,,0,10786.3,55.14,SIGNOFF PASS; IR 1.61% with centred feed points
+011,c6ab1b1,short,global_route,24.1,0.0,5.0,,,10808.8,59.13,18 rows (6.27%) removed; die 72.630 um
+011,c6ab1b1,short,final,29.6,0.0,5.0,,0,10809.7,59.14,ECO 11 delay cells
+011,c6ab1b1,short,signoff,35.7,,4.6,,0,10809.7,59.14,SIGNOFF PASS; IR 1.78%
