@@ -11,7 +11,8 @@ where a fix is given. R1 to R15 were found before any design work, F1 to F11
 while the plan was written out, and F12 to F19 by the protocol models,
 synthesis, the four-state reset simulation and the tests of the RTL. S1 to S5
 come from a second reading of the plan after the first layout, and each was
-then run as a test on the RTL.
+then run as a test on the RTL. H1 to H3 come from a reading of the signed-off
+databases as chip integration would read the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +418,42 @@ then run as a test on the RTL.
        without MRL and MWR data. The limit stays at 30.4.
      - ``+test=workload`` (FIGURE peak_bytes_per_cycle, 32.0 at the DFI, with
        the AXI figure beside it, also 32.0)
+   * - H1
+     - The short outline must lose 6% of the main die's height, 4.649 um of
+       77.490 um, so its die may be at most 72.840 um tall. The outline
+       script rounded 17.2 rows to 17 and removed 4.59 um (5.92%), leaving a
+       die 72.900 um tall, so the cache slice to the north, placed against
+       the new edge, would overlap the block by 60 nm. The floorplan check
+       rounded the same way and passed.
+     - serious
+     - The short outline takes 18 rows (4.86 um, 6.27%) off the north edge,
+       rounded up, and its die is 72.630 um tall. Starting utilization is
+       53.55% against 56%. The floorplan check derives the removed share from
+       the main die and fails below 6%.
+     - floorplan check on both outlines in CI; it fails on the short DEF of
+       run 010 (5.92% removed); run 011
+   * - H2
+     - The outline was derived from the cell area of whatever netlist the
+       flow read, so a functional ECO or a derivative netlist would move the
+       die, every pin, the macro band and the straps.
+     - minor
+     - The main die (367.956 x 77.490 um) and core (365.796 x 73.17 um) stand
+       as numbers in the floorplan settings, and the short outline is derived
+       from the main die. The floorplan stage prints the starting
+       utilization that a netlist gives and stops above 50.5% (main) or 56%
+       (short). The die area is bounded by a goal of the limits.
+     - floorplan check (outline against the settings); sign-off goal
+       die_area_um2; run 011, whose main outline is the same as run 010's
+   * - H3
+     - The scan shift simulation read the main outline's placed netlist and
+       the SLVT share the placed DEF. The delivered netlists, after the clock
+       tree, hold buffers on scan links and the ECO, and the short outline's
+       chains, stitched from its own placement, were never simulated or
+       measured.
+     - minor
+     - ``make signoff`` runs the scan shift through all 16 chains and the
+       SLVT share on each outline's final netlist and DEF. The placed checks
+       stay in CI. The trace now follows output buffers that the router put
+       on ten ``scan_out`` ports.
+     - ``make checks-final`` on both outlines in run 011; it fails on its bad
+       input (one flop's scan enable tied low) on the final netlist
