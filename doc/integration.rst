@@ -5,9 +5,446 @@ lpddr6_mc integration
 The block ``lpddr6_mc`` is one channel slice of the LPDDR6 memory controller,
 and the application processor carries four of them, one for each 24-bit
 channel. Each slice sits between the system fabric to its north and the PHY of
-its channel to its south. It is delivered as a hard block in two outlines from
-one netlist. The behaviour at its ports is specified in *lpddr6_mc interface*
-and its structure in *lpddr6_mc plan*.
+its channel to its south, with the register port and scan on its west edge. It
+is delivered as a hard block in two outlines from one netlist, the main outline
+and the short outline ``lpddr6_mc_short``, which is lower at the north edge.
+The register map and the protocol at every port are specified in *lpddr6_mc
+interface*, and the structure of the block in *lpddr6_mc plan*.
+
+The figures below come from run 011, in which both outlines passed the whole
+sign-off, and each table names the run that made it.
+
+
+Outline
+=======
+
+Both outlines have the same width, row grid and margins, and differ only in
+the number of rows. Rows are 0.27 um high and sites 0.054 um wide. The core
+stands 20 sites (1.08 um) inside the die at the east and west edges and 8 rows
+(2.16 um) inside it at the north and south edges, so the core's south-west
+corner is at (1.080, 2.160). All coordinates in this document are in um from
+the die's south-west corner.
+
+.. list-table:: Outlines, run 011
+   :header-rows: 1
+   :widths: 14 22 22 10 32
+
+   * - Outline
+     - Die (um)
+     - Core (um)
+     - Rows
+     - Use
+   * - main
+     - 367.956 x 77.490
+     - 365.796 x 73.170
+     - 271
+     - first database
+   * - short
+     - 367.956 x 72.630
+     - 365.796 x 68.310
+     - 253
+     - the system cache's next stepping
+
+The main outline is sized from the netlist's area for 50% starting
+utilization, as *lpddr6_mc plan*, section Outline, derives. The short outline
+removes 18 whole rows (4.86 um, 6.27% of the main die's height) at the north
+edge. It keeps every south and west pin and every macro where they are, and
+every north pin keeps its x position and its order. Only the north edge and
+the north pins move, 4.86 um to the south.
+
+
+Pins
+====
+
+Signal pins stand on the die edge, on M5 at the north and south edges
+(0.024 x 0.240 um) and on M4 at the west edge (0.240 x 0.024 um). The east
+edge has no pins. The pins of a group stand every 0.192 um, which is every
+fourth track of either layer. A north or south slot that would touch an M5
+supply strap is skipped, so the gap between two pins widens about once in
+every 10.8 um. No two pins stand closer than 0.192 um.
+
+.. list-table:: Pins by interface group, run 011
+   :header-rows: 1
+   :widths: 9 37 8 8 24 14
+
+   * - Edge
+     - Group
+     - Layer
+     - Pins
+     - Position (um)
+     - Pitch (um)
+   * - north
+     - W data, bits 0 to 63 and 128 to 191
+     - M5
+     - 128
+     - x 11.868 to 36.972
+     - 0.192
+   * - north
+     - W data, bits 64 to 127 and 192 to 255
+     - M5
+     - 128
+     - x 38.892 to 63.756
+     - 0.192
+   * - north
+     - W strobes, ``axi_wlast``, ``axi_wvalid``, ``axi_wready``
+     - M5
+     - 35
+     - x 65.964 to 72.828
+     - 0.192
+   * - north
+     - AW and B
+     - M5
+     - 75
+     - x 167.964 to 182.556
+     - 0.192
+   * - north
+     - ``clk``, ``rst_n``
+     - M5
+     - 2
+     - x 183.996 and 184.188
+     - 0.192
+   * - north
+     - AR
+     - M5
+     - 63
+     - x 184.380 to 196.860
+     - 0.192
+   * - north
+     - ``axi_rid``, ``axi_rresp``, ``axi_rlast``, ``axi_rvalid``,
+       ``axi_rready``
+     - M5
+     - 13
+     - x 306.300 to 308.604
+     - 0.192
+   * - north
+     - R data, bits 0 to 63 and 128 to 191
+     - M5
+     - 128
+     - x 312.780 to 338.028
+     - 0.192
+   * - north
+     - R data, bits 64 to 127 and 192 to 255
+     - M5
+     - 128
+     - x 339.852 to 364.812
+     - 0.192
+   * - south
+     - write data, bits 0 to 63 of both subchannels
+     - M5
+     - 128
+     - x 11.868 to 36.972
+     - 0.192
+   * - south
+     - write data, bits 64 to 127 of both subchannels
+     - M5
+     - 128
+     - x 38.892 to 63.756
+     - 0.192
+   * - south
+     - write masks, write metadata and its masks, ``dfiN_wrdata_en``
+     - M5
+     - 66
+     - x 65.964 to 79.020
+     - 0.192
+   * - south
+     - commands of both subchannels, ``dfi_init_complete``
+     - M5
+     - 61
+     - x 177.564 to 189.324
+     - 0.192
+   * - south
+     - read metadata, ``dfiN_rddata_valid``
+     - M5
+     - 18
+     - x 306.300 to 309.564
+     - 0.192
+   * - south
+     - read data, bits 0 to 63 of both subchannels
+     - M5
+     - 128
+     - x 312.780 to 338.028
+     - 0.192
+   * - south
+     - read data, bits 64 to 127 of both subchannels
+     - M5
+     - 128
+     - x 339.852 to 364.812
+     - 0.192
+   * - west
+     - register port
+     - M4
+     - 77
+     - y 20.652 to 35.244
+     - 0.192
+   * - west
+     - scan
+     - M4
+     - 34
+     - y 35.436 to 41.772
+     - 0.192
+
+That is 700 pins on the north edge, 657 on the south edge and 111 on the west
+edge. The positions hold for both outlines. The north pins stand on each
+outline's own north edge (y 77.490 or 72.630), so their centres are at
+y 77.370 in the main outline and y 72.510 in the short one.
+
+Data pins of one path stand above each other. Each W data group alternates
+``axi_wdata[j]`` and ``axi_wdata[j+128]`` from west to east, straight above
+``dfi0_wrdata[j]`` and ``dfi1_wrdata[j]``, and the R data groups stand in the
+same way over ``dfi0_rddata`` and ``dfi1_rddata``. ``axi_wstrb[b]`` and
+``axi_wstrb[b+16]`` stand above ``dfi0_wrdata_mask[b]`` and
+``dfi1_wrdata_mask[b]``. Order the fabric's and the PHY's own pins to match,
+so that their wires run straight. From south to north the west edge carries
+``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_en``, ``scan_mode``,
+``scan_in`` and ``scan_out``, each bus from bit 0 upwards.
+
+
+Macros
+======
+
+The block holds 12 SRAM macros in a band across the core, at the same places
+in both outlines. Each corner below is the lower-left corner of the placed
+macro, with its orientation applied.
+
+.. list-table:: SRAM macros, run 011
+   :header-rows: 1
+   :widths: 44 26 18 12
+
+   * - Instance
+     - Master
+     - Lower-left corner
+     - Orientation
+   * - ``u_write_datapath.u_data_buffer_0.u_macro``
+     - ``fakeregfile_64x64``
+     - 12.906, 17.280
+     - MY
+   * - ``u_write_datapath.u_data_buffer_2.u_macro``
+     - ``fakeregfile_64x64``
+     - 29.430, 17.280
+     - R0
+   * - ``u_write_datapath.u_data_buffer_1.u_macro``
+     - ``fakeregfile_64x64``
+     - 39.960, 17.280
+     - MY
+   * - ``u_write_datapath.u_data_buffer_3.u_macro``
+     - ``fakeregfile_64x64``
+     - 56.484, 17.280
+     - R0
+   * - ``u_write_datapath.u_strobe_buffer.u_macro``
+     - ``fakeregfile_64x64``
+     - 67.014, 17.280
+     - MY
+   * - ``u_write_queue.u_payload.u_macro``
+     - ``fakeregfile_32x46``
+     - 81.864, 17.280
+     - R0
+   * - ``u_read_queue.u_payload.u_macro``
+     - ``fakeregfile_32x46``
+     - 258.282, 17.280
+     - R0
+   * - ``u_metadata_shadow.u_shadow_ram.u_macro``
+     - ``fakeram7_64x256``
+     - 266.544, 2.160
+     - MY
+   * - ``u_read_datapath.u_return_buffer_0.u_macro``
+     - ``fakeregfile_64x64``
+     - 313.848, 17.280
+     - MY
+   * - ``u_read_datapath.u_return_buffer_2.u_macro``
+     - ``fakeregfile_64x64``
+     - 330.372, 17.280
+     - R0
+   * - ``u_read_datapath.u_return_buffer_1.u_macro``
+     - ``fakeregfile_64x64``
+     - 340.902, 17.280
+     - MY
+   * - ``u_read_datapath.u_return_buffer_3.u_macro``
+     - ``fakeregfile_64x64``
+     - 357.426, 17.280
+     - R0
+
+The masters measure 8.36 x 28.0 um (``fakeregfile_64x64``), 6.08 x 16.8 um
+(``fakeregfile_32x46``) and 33.25 x 46.8 um (``fakeram7_64x256``). Standard
+cell rows stop 1.08 um from every macro edge, and each macro's own power grid
+reaches 0.54 um beyond it. Six soft placement blockages keep global placement
+out of the channels between facing macro pin edges, so that repair and hold
+buffers find room there later. Each spans the band from y 17.280 to 45.280.
+
+.. list-table:: Soft placement blockages, run 011
+   :header-rows: 1
+   :widths: 30 70
+
+   * - x (um)
+     - Channel
+   * - 21.266 to 29.430
+     - between write buffers 0 and 2
+   * - 48.320 to 56.484
+     - between write buffers 1 and 3
+   * - 75.374 to 81.864
+     - between the strobe buffer and the write queue payload
+   * - 299.794 to 313.848
+     - between the shadow and return buffer 0
+   * - 322.208 to 330.372
+     - between return buffers 0 and 2
+   * - 349.262 to 357.426
+     - between return buffers 1 and 3
+
+These keep-outs lie inside the block. The abstract covers the whole outline
+with obstructions on M1 to M9 and on the implant layers LVTN, LVTP, SLVTN and
+SLVTP, so the chip routes around the block and reaches its pins from outside
+the edge.
+
+
+Power
+=====
+
+Supply straps
+-------------
+
+The block's grid runs from the M1 and M2 rails of the rows up to an M8 and M9
+mesh. Over each macro the M5 to M7 straps are denser, and they connect the
+macro's M4 supply bars to the mesh. Signals use M2 to M7, so M8 and M9 carry
+only power.
+
+.. list-table:: Supply straps, run 011
+   :header-rows: 1
+   :widths: 10 14 12 36 28
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VDD and VSS pair every
+     - Over each macro
+   * - M1, M2
+     - east-west
+     - 0.018
+     - 0.54 um, one rail on every row edge, VSS on the core's south edge
+     -
+   * - M5
+     - north-south
+     - 0.12
+     - 10.8 um, 0.072 um apart
+     - a pair every 2.16 um
+   * - M6
+     - east-west
+     - 0.288
+     - 10.8 um, 0.096 um apart
+     - a pair every 2.16 um
+   * - M7
+     - north-south
+     - 0.544
+     - 10.8 um, 0.544 um apart
+     - a pair every 4.32 um
+   * - M8
+     - east-west
+     - 1.6
+     - 5.4 um, 1.1 um apart, VSS centred at y 3.16 + 5.4k and VDD at
+       y 5.86 + 5.4k
+     -
+   * - M9
+     - north-south
+     - 1.6
+     - 5.4 um, 1.1 um apart, VSS centred at x 2.08 + 5.4k and VDD at
+       x 4.78 + 5.4k, for k from 0 to 67
+     -
+
+The M8 mesh has 13 VDD and 14 VSS stripes in the main outline, and 12 and 13
+in the short one. The M9 stripes run over the core height and are the block's
+``VDD`` and ``VSS`` pins in the abstract. Connect the chip's supply to them
+from above. Their x positions are the same in both outlines.
+
+Bump sites and IR drop
+----------------------
+
+The block's static IR analysis feeds the grid at one row of bump sites at half
+the die's height, which is also the middle of the M9 stripes. The pads are 16
+um wide at a pitch of 21.6 um, each centred between a VDD and a VSS stripe of
+M9. The rails alternate from each end of the row inwards, so each rail has a
+bump within one pitch of either end and the two middle sites, over the control
+zone, are both VSS. Each pad is modelled as three points, at the row's y and 6
+um north and south of it, on every M9 stripe of its net under the pad.
+
+.. list-table:: Bump sites of the IR analysis, run 011
+   :header-rows: 1
+   :widths: 10 10 56 12 12
+
+   * - Rail
+     - Bumps
+     - Centres, x (um)
+     - Row y, main (um)
+     - Row y, short (um)
+   * - VDD
+     - 8
+     - 8.8, 52.0, 95.2, 138.4, 203.2, 246.4, 289.6, 332.8
+     - 38.745
+     - 36.315
+   * - VSS
+     - 9
+     - 30.4, 73.6, 116.8, 160.0, 181.6, 224.8, 268.0, 311.2, 354.4
+     - 38.745
+     - 36.315
+
+These are the ``[power]`` sources of each level's sign-off configuration. The
+analysis is static, at the typical corner (0.7 V), with the activity of the
+bench's workload run and ideal supplies at the bump points. Each macro draws
+its Liberty clock energy plus the power that the specification's limits give
+it, so the figures are on the safe side.
+
+.. list-table:: Power on the workload at the typical corner, run 011
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Outline
+     - Block
+     - Macros
+     - Mean current at 0.7 V
+   * - main
+     - 89.2 mW
+     - 76.2 mW
+     - 127 mA
+   * - short
+     - 89.5 mW
+     - 76.2 mW
+     - 128 mA
+
+.. list-table:: Static IR drop from the bump sites down, run 011
+   :header-rows: 1
+   :widths: 12 9 16 33 30
+
+   * - Outline
+     - Rail
+     - Block's drop
+     - Worst place
+     - Left for the chip
+   * - main
+     - VDD
+     - 1.59% (11.1 mV)
+     - write queue payload macro
+     - 0.91% (6.4 mV)
+   * - main
+     - VSS
+     - 1.61% (11.2 mV)
+     - write queue payload macro
+     - 0.89% (6.3 mV)
+   * - short
+     - VDD
+     - 1.78% (12.5 mV)
+     - return buffer 3
+     - 0.72% (5.0 mV)
+   * - short
+     - VSS
+     - 1.43% (10.0 mV)
+     - macro clock buffer between write buffers 1 and 3
+     - 1.07% (7.5 mV)
+
+The specification limits the static drop to 2.5% per rail, and that limit is
+shared between the levels, because their drops add. The chip's own drop, from
+its supply through the package and the bumps to these sites, comes on top of
+the block's drop on the same rail, and the sum must stay within 2.5%. Your
+share on each rail is therefore 2.5% less the block's figure, as the last
+column gives. The block's figures hold only for a feed at these sites. If your
+bumps stand elsewhere, the block must be analysed again with your sites.
 
 
 Clocks and resets
@@ -23,7 +460,8 @@ Clocks and resets
      - 888.9 MHz (1.125 ns), the clock of the fabric's AXI port and of the
        PHY's DFI, at the centre of the north edge
    * - ``reg_clk``
-     - 100 MHz (10 ns), the register bus clock, asynchronous to ``clk``
+     - 100 MHz (10 ns), the register bus clock, asynchronous to ``clk``, at
+       the south end of the west pins
    * - ``rst_n``
      - the fabric's AXI reset for this port, active low, at any time
        relative to ``clk``
@@ -35,18 +473,123 @@ Clocks and resets
    * - ``scan_en``, ``scan_mode``
      - 0 in functional use
 
+Clock insertion and skew
+------------------------
+
+Each clock is balanced to its own registers, and the port registers stand
+beside their pins. The table gives the arrival of each clock at the register
+clock pins, measured from the clock pin, in the clock arrival table of the
+routed layout at its slow and fast corners. The mean is taken over all the
+clock's registers. The spread is the latest port register less the earliest,
+and the offset is the largest distance of a port register from the mean.
+
+.. list-table:: Clock arrival at the registers, run 011 (ps)
+   :header-rows: 1
+   :widths: 11 12 10 13 24 13 17
+
+   * - Outline
+     - Clock
+     - Corner
+     - Mean, all registers
+     - Port registers, earliest to latest
+     - Spread
+     - Offset from the mean
+   * - main
+     - ``clk``
+     - slow
+     - 252.1
+     - 242.8 to 279.3
+     - 36.5
+     - 27.2
+   * - main
+     - ``clk``
+     - fast
+     - 152.4
+     - 143.4 to 173.3
+     - 29.9
+     - 20.9
+   * - main
+     - ``reg_clk``
+     - slow
+     - 91.6
+     - 91.0 to 92.0
+     - 1.0
+     - 0.6
+   * - main
+     - ``reg_clk``
+     - fast
+     - 56.3
+     - 55.9 to 56.9
+     - 1.0
+     - 0.6
+   * - short
+     - ``clk``
+     - slow
+     - 256.3
+     - 244.3 to 279.0
+     - 34.7
+     - 22.7
+   * - short
+     - ``clk``
+     - fast
+     - 156.0
+     - 148.6 to 173.3
+     - 24.7
+     - 17.3
+   * - short
+     - ``reg_clk``
+     - slow
+     - 67.3
+     - 66.9 to 67.6
+     - 0.7
+     - 0.4
+   * - short
+     - ``reg_clk``
+     - fast
+     - 39.2
+     - 38.6 to 39.6
+     - 1.0
+     - 0.6
+
+``clk`` has 11,563 registers, of which 1,816 are port registers, and
+``reg_clk`` has 80, of which 75 are port registers. The clocks check of the
+sign-off command measures the same offset in its own timing run and holds it
+to 56.25 ps (5% of the period). In run 011 it gave 27.4 ps at the slow corner
+and 21.4 ps at the fast corner in the main outline, and 21.4 ps and 16.4 ps in
+the short one.
+
+Balance your clock to the block's registers, not to the ``clk`` pin. The
+hand-off Liberty gives the insertion delay of each clock as
+``min_clock_tree_path`` and ``max_clock_tree_path``, as tables against the
+slew at the clock pin.
+
+Resets
+------
+
 Each reset pin passes through a two-flop synchronizer into every domain that
 uses it, for assertion as well as release, so you may drive the pins at any
 time and release them in either order. A domain enters reset two edges of its
 clock after its pin falls and leaves it two edges after the pin rises. Hold
-``rst_n`` low for at least 32 cycles of ``clk`` and 3 cycles of ``reg_clk``,
-and ``reg_rst_n`` for at least 3 cycles of ``reg_clk``, at power-up and at
-every later reset. At power-up, assert both with both clocks running, let the
-PHY initialize the DRAM, and release them. The block issues no command
-until ``dfi_init_complete`` is 1, and then runs its start-up sequence (PREA
-and an MRW to every bank). The PHY must keep ``dfi_init_complete`` at 1 from
-then on, except across a controller reset. Retraining that takes the channel
-away from the controller is not supported.
+each pin low for at least the time in the table, at power-up and at every
+later reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin
+     - Minimum low time
+   * - ``rst_n``
+     - 32 cycles of ``clk`` and 3 cycles of ``reg_clk``
+   * - ``reg_rst_n``
+     - 3 cycles of ``reg_clk``
+
+At power-up, assert both with both clocks running, let the PHY initialize the
+DRAM, and release them. The block issues no command until
+``dfi_init_complete`` is 1, and then runs its start-up sequence (PREA and an
+MRW to every bank). The PHY must keep ``dfi_init_complete`` at 1 from then on,
+except across a controller reset. Retraining that takes the channel away from
+the controller is not supported.
 
 The block's timing registers reset to values that suit the intended LPDDR6
 device at 888.9 MHz. The start-up sequence after every controller reset runs
@@ -57,71 +600,12 @@ and 16 and RL at 2 or more, and a tRFC above 255 is not covered across a
 controller reset.
 
 
-Pins and outlines
-=================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 36 12 40
-
-   * - Edge
-     - Interface
-     - Pins
-     - Placement
-   * - north
-     - AXI4 slave, ``clk``, ``rst_n``
-     - 700
-     - W pins at the west end, AW, AR and B and the clock in the middle, R at
-       the east end
-   * - south
-     - DFI of subchannels 0 and 1, ``dfi_init_complete``
-     - 657
-     - write lanes at the west end, commands in the middle, read lanes at the
-       east end
-   * - west
-     - register port, scan
-     - 111
-     - 20.65 to 41.77 um above the die's south edge
-   * - east
-     - none
-     - 0
-     -
-
-Data pins of one path stand above each other. ``axi_wdata[j]`` and
-``axi_wdata[j+128]`` stand above ``dfi0_wrdata[j]`` and ``dfi1_wrdata[j]``,
-and ``axi_rdata`` above ``dfiN_rddata`` in the same order, so the fabric and
-the PHY should order their own pins to match. Pins stand no closer than
-0.192 um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - Outline
-     - Die (um)
-     - Core (um)
-     - Use
-   * - main
-     - 367.956 x 77.490
-     - 365.796 x 73.170
-     - first database
-   * - short
-     - 367.956 x 72.900
-     - 365.796 x 68.580
-     - the system cache's next stepping, north edge 4.59 um lower
-
-The sizes are computed from the netlist's area for 50% starting utilization,
-as *lpddr6_mc plan*, section Outline, derives, and follow the netlist if it
-changes. The short outline removes 17 whole rows, the nearest to 6% of the
-die height. In it the south and west pins and every macro keep their
-positions, and the north pins keep their order and x positions.
-
-
 Timing at the ports
 ===================
 
-Budgets are outside delays in the ``func`` mode, counted from the mean clock
-arrival at the block's port registers, with a minimum of 0.
+Budgets are outside delays in the ``func`` mode. They are counted from the
+mean clock arrival at the clock's registers inside the block, with a minimum
+outside delay of 0.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +628,20 @@ arrival at the block's port registers, with a minimum of 0.
      - 3.5 ns
      - of the 10 ns shift clock
 
-Every AXI and DFI port is registered at the pin inside the block. The block's
-clock insertion delay is expected near 300 ps. Balance your clock to the
-block's port registers with the latency given in the hand-off Liberty, not to
-the ``clk`` pin. Drivers and loads are assumed as BUFx2_ASAP7_75t_R and 5 fF
-on every port.
+Every AXI and DFI port is registered at the pin inside the block. The block
+was closed and signed off with these budgets as its outside delays, and with
+BUFx2_ASAP7_75t_R drivers and 5 fF loads on every port.
+
+The budgets themselves are not in the Liberty models. The models hold the
+block's own side of each port path, measured from the clock pin with the
+insertion delay inside the arcs: setup and hold at the inputs, and the
+clock-to-output delay of the outputs. The pins without an arc are listed in
+section Hand-off views. When your clock reaches your own flops at the block's
+mean arrival, the models leave each of your paths at least its budget. Time
+the chip with the models rather than with the budgets, so that a port with
+more room than its budget gives it to you. Because the port registers are
+clocked one insertion delay after the clock pin, the setup at an input can be
+negative.
 
 Every output changes only just after a rising edge of its own clock, also
 across resets. The AXI ready and valid outputs fall at the edge at which the
@@ -209,6 +702,72 @@ initialized at power-up, so memory that has never been written may read as
 zeros or as old content, as with any uninitialized memory.
 
 
+Scan
+====
+
+The block has 16 scan chains of mux-D flops, one clock domain a chain, which
+hold all 11,643 flops of the block.
+
+.. list-table:: Scan chains of both outlines, run 011
+   :header-rows: 1
+   :widths: 24 16 20 40
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 6 and 8 to 13
+     - ``clk``
+     - 771
+     - inverted
+   * - 7 and 14
+     - ``clk``
+     - 770
+     - not inverted
+   * - 15
+     - ``reg_clk``
+     - 80
+     - not inverted
+
+The block is timed in two modes, with ``scan_en`` and ``scan_mode`` held at
+the values in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 30
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - ``scan_en``
+     - ``scan_mode``
+     - Use
+   * - ``func``
+     - 1.125 ns
+     - 10 ns
+     - 0
+     - 0
+     - functional use, ``scan_in`` ignored
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - loading and unloading the chains
+
+A full load takes 771 shift cycles, or 7.71 us at 100 MHz. ``scan_en`` is
+also the test enable of every clock gate. ``scan_mode`` = 1 bypasses the reset
+synchronizers and takes both resets straight from their pins, so the tester
+controls every reset. Other combinations, such as the capture cycles of a test
+program, were not timed.
+
+The chains are stitched by location after placement, so each outline has
+chains of its own, and the order of the flops differs between the outlines.
+In run 011 the scan shift check simulated all 16 chains on each outline's
+final netlist, and both outlines gave the lengths and polarities in the
+table. Take each chain's order from the netlist of the outline you use.
+
+
 Resetting one domain alone
 ==========================
 
@@ -247,29 +806,6 @@ register write whose request was dropped during the reset may or may not
 have taken effect, and the register bus master should repeat it.
 
 
-Power
-=====
-
-The block draws about 40 mW in the estimate of the plan, 19.5 mW of it in the
-macros. Its static IR drop is limited to 2.5% per rail from the bump sites
-down, for one row of bumps along the middle of the block on its M9 stripes,
-VDD and VSS alternating every 21.6 um, so each rail has a bump every 43.2 um.
-The grid's top layers are an M8 and M9 mesh with a VDD and VSS pair every
-21.6 um. Drop in the package, bumps and the chip's grid
-above them comes on top, and is the chip's share. Signals use M1 to M7 only.
-
-
-Scan
-====
-
-The block has 16 scan chains of mux-D flops, one clock domain a chain. Chains
-0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``. In shift mode
-(``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns. Chains 0 to 14
-hold 770 or 771 flops each and chain 15 holds 80, so a full load takes 771
-shift cycles. ``scan_mode`` = 1 takes both resets straight from
-their pins.
-
-
 Hand-off views
 ==============
 
@@ -277,7 +813,8 @@ Hand-off views
 layout into ``build/views/main``, and ``OUTLINE=short`` those of the short
 outline into ``build/views/short``. The target builds the layout first where it
 is missing or out of date, so it also works from a clean checkout. It fails
-when any of these files is missing or empty:
+when any of these files is missing or empty, or when a view can't be read
+back:
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +827,12 @@ when any of these files is missing or empty:
    * - ``lpddr6_mc.lef``
      - abstract with the die outline, signal pins on M4 (west edge) and M5
        (north and south edges), ``VDD`` and ``VSS`` pins on the M9 stripes,
-       and obstructions over the whole block on M1 to M9
+       and obstructions over the whole outline
+   * - ``lpddr6_mc.odb``
+     - the routed database of the final layout
+   * - ``lpddr6_mc.def``
+     - the routed layout in DEF, with pins, macros, blockages, the supply
+       grid and every route
    * - ``lpddr6_mc_slow.lib``, ``lpddr6_mc_fast.lib``
      - timing models of the ``func`` mode at the slow (SS) and the fast (FF)
        corner
@@ -301,33 +843,153 @@ when any of these files is missing or empty:
    * - ``lpddr6_mc_func.sdc``, ``lpddr6_mc_shift.sdc``
      - the block's constraints in the ``func`` and ``shift`` modes
 
+Each timing model is written in a session that has only its own corner
+loaded, because with both loaded the fast model takes the slow corner's
+delays and hides hold misses at the top. The models give the setup and hold
+of the inputs against ``clk`` or ``reg_clk``, the clock-to-output delays, and
+the insertion delay of each clock. They are written without the drivers of the
+block's constraints, so the input tables take your own drivers. The area of
+each model is the area of the block's outline. It is set after the model is
+written, because the timer would otherwise give the sum of the cell areas.
+
+The installed OpenROAD (26Q2) can't read ``lpddr6_mc.odb`` and stops with
+"incompatible database schema revision", because the router writes a newer
+database version. Read the DEF in any other flow, together with the kit's LEF
+files and those of the SRAM macros.
+
+The standard cells of the final layout are LVT, apart from 1.5% SLVT cells in
+the main outline (1,190 of 77,192) and 1.6% in the short one (1,249 of
+77,612). Tap and filler cells are not counted.
+
+The SDC files give every port budget against the routed clock tree, with each
+delay referenced to the clock pin of a register at the mean arrival
+(``-reference_pin``), so they need none of the project's scripts. The driver
+lines name the cell without a library, so the files also read with the fast
+libraries alone. Use them to time the block on its own with the netlist and
+the SPEF.
+
+Reading the views back
+----------------------
+
+``make views`` ends with the target ``views-read``, which reads the views
+back as a chip flow would. The LEF is read with the kit's technology LEF in
+the placer, which reports the macro's class and size, the signal pins by
+edge, layer and direction, the supply pins and the obstructions. Each Liberty
+file is read in a timer session of its own, which reports the cell's area,
+its pins and arcs, and one arc from a port to a register (setup and hold of
+``axi_awvalid`` against ``clk``) and one from a register to a port (``clk``
+to ``axi_awready``). The session times these two arcs with the block placed
+in a small top, with 20 ps edges at ``clk`` and ``axi_awvalid`` and a load of
+5.76 fF on ``axi_awready``. The target fails when the LEF has no block macro
+with an outline, a signal pin off the edges or no power or ground pin, and
+when a Liberty file lacks the cell or one of the two arcs. The logs are
+``read_lef.log``, ``read_slow.log`` and ``read_fast.log`` in the views folder.
+To read views in another folder, run ``make views-read VIEWS_DIR=path``.
+
+.. list-table:: Views read back, main outline, run 011
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Read back
+   * - LEF macro
+     - class BLOCK, 367.956 x 77.490 um
+   * - LEF signal pins
+     - 1,468: north 418 inputs and 282 outputs on M5, south 275 inputs and
+       382 outputs on M5, west 62 inputs and 49 outputs on M4
+   * - LEF supply pins
+     - ``VDD`` (POWER) and ``VSS`` (GROUND), each 68 shapes on M9 inside the
+       outline
+   * - LEF obstructions
+     - LVTN, LVTP, SLVTN, SLVTP and M1 to M9, each over the whole outline
+   * - Liberty area, both corners
+     - 28,512.9 um2
+   * - Liberty pins, both corners
+     - 1,468: 755 inputs and 713 outputs, of which 20 have no arc
+   * - Liberty arcs, both corners
+     - 751 setup, 747 hold, 1,394 clock to output, and 2 each of minimum
+       pulse width, minimum period, minimum and maximum clock tree path
+   * - ``axi_awvalid``, slow
+     - setup 25.27 ps, hold 198.91 ps
+   * - ``clk`` to ``axi_awready``, slow
+     - 443.42 ps early, 489.82 ps late
+   * - ``axi_awvalid``, fast
+     - setup -0.49 ps, hold 124.88 ps
+   * - ``clk`` to ``axi_awready``, fast
+     - 262.68 ps early, 290.22 ps late
+
+.. list-table:: Views read back, short outline, run 011
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Read back
+   * - LEF macro
+     - class BLOCK, 367.956 x 72.630 um
+   * - LEF signal pins
+     - 1,468: north 418 inputs and 282 outputs on M5, south 275 inputs and
+       382 outputs on M5, west 62 inputs and 49 outputs on M4
+   * - LEF supply pins
+     - ``VDD`` (POWER) and ``VSS`` (GROUND), each 68 shapes on M9 inside the
+       outline
+   * - LEF obstructions
+     - LVTN, LVTP, SLVTN, SLVTP and M1 to M9, each over the whole outline
+   * - Liberty area, both corners
+     - 26,724.6 um2
+   * - Liberty pins, both corners
+     - 1,468: 755 inputs and 713 outputs, of which 20 have no arc
+   * - Liberty arcs, both corners
+     - 751 setup, 747 hold, 1,394 clock to output, and 2 each of minimum
+       pulse width, minimum period, minimum and maximum clock tree path
+   * - ``axi_awvalid``, slow
+     - setup 50.03 ps, hold 178.72 ps
+   * - ``clk`` to ``axi_awready``, slow
+     - 515.23 ps early, 590.92 ps late
+   * - ``axi_awvalid``, fast
+     - setup 8.47 ps, hold 117.33 ps
+   * - ``clk`` to ``axi_awready``, fast
+     - 293.72 ps early, 327.48 ps late
+
+The 20 pins without an arc are the same in both outlines and both models.
+
+.. list-table:: Pins without a timing arc
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Reason
+   * - ``scan_en``, ``scan_mode``
+     - held at 0 by case analysis in the ``func`` mode
+   * - ``dfi0_wrmeta[7:0]``, ``dfi1_wrmeta[7:0]``
+     - tied to 0 in the netlist, because a data write sends its metadata bits
+       as zeros and ``dfiN_wrmeta_mask`` selects the one mark bit that they
+       clear
+       (*lpddr6_mc interface*, section DFI commands)
+   * - ``reg_addr[1:0]``
+     - not read, because the registers are 32 bits wide at multiples of 4
+       (*lpddr6_mc interface*, section Register port)
+
+Limits of the views
+-------------------
+
+The SRAM macros have typical views only, so every figure through a macro is
+an estimate. This holds for the timing of every path that starts or ends at a
+macro, which carries a 10% derate in the block's constraints, for the power of
+the macros, and for the IR drop, which peaks at or beside the macros.
+
+The setup and hold arcs of the models already include the block's on-chip
+variation derate of 5%. The clock-to-output arcs do not, so apply the same
+derate to the block's cell delays in your constraints (0.95 early, 1.05 late).
+The models leave out the exceptions that pass through or end at a named point,
+such as the bound from the resets to ``reg_ack``, and time those paths tighter
+than the block's constraints do. They cover only the ``func`` mode.
+
 The SRAM macros stand in the GDS as empty cells under their own names
 (``fakeregfile_64x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``), and
 the chip's GDS must supply their layouts. The kit's RC rules hold one
 extraction model, so the one SPEF serves both corners.
 
-Each timing model is written in a session that has only its own corner
-loaded, because with both loaded the fast model takes the slow corner's
-delays and hides hold misses at the top. The models give every port's setup
-and hold against ``clk`` or ``reg_clk``, the clock-to-output delays, and the
-insertion delay of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path``. They are written without the drivers of the block's
-constraints, so the input tables take your own drivers. Setup at a port can
-be negative, because the port registers are clocked one insertion delay
-after the clock pin.
-
-The setup and hold arcs already include the block's on-chip variation derate
-of 5%. The clock-to-output arcs do not, so apply the same derate to the
-block's cell delays in your constraints (0.95 early, 1.05 late). The models
-leave out the exceptions that pass through or end at a named point, such as
-the bound from the resets to ``reg_ack``, and time those paths tighter than
-the block's constraints do.
-
-The SDC files give every port budget against the routed clock tree, with each
-delay referenced to a port register's clock pin (``-reference_pin``), so they
-need none of the project's scripts. The driver lines name the cell without a
-library, so the files also read with the fast libraries alone. Use them to
-time the block on its own with the netlist and the SPEF.
-
-The SRAM macros have typical-only views, so the figures that rest on them
-are estimates, and every path through a macro carries a 10% derate.
+The kit has no LVS deck, so the sign-off traced the GDS's metal and vias to the
+cells' pins, with the SRAMs as black boxes with their LEF pins. Its DRC deck
+ran on 60 of each die's 296 windows in run 011. Check the merged chip GDS with
+your own decks.
