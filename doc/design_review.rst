@@ -456,4 +456,4 @@ databases as chip integration would read the hand-off.
        stay in CI. The trace now follows output buffers that the router put
        on ten ``scan_out`` ports.
      - ``make checks-final`` on both outlines in run 011; it fails on its bad
-       input (one flop's scan enable tied low) on the final netlist
+       input (the test enable of one clock gate tied low) on the final netlist

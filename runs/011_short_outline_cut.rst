@@ -115,9 +115,9 @@ SLVT share of the final DEF             1.5% (1,190 cells)      1.6% (1,249 cell
 ======================================= ======================= =======================
 
 The chain lengths and flop orders equal the ones traced from each outline's placed DEF. The short outline's
-chains are stitched from its own placement, so their order differs from the main one's. With one flop's scan
-enable tied low (the check's bad input), the check on the short outline's final netlist fails as it must
-(chains 8 to 13 never reach their outputs). The SLVT share is 8.8% after placement and falls to 1.2% in the
+chains are stitched from its own placement, so their order differs from the main one's. With the test enable
+of one clock gate tied low (the check's bad input), the check on the short outline's final netlist fails as it
+must (chains 7 to 12 never reach their outputs). The SLVT share is 8.8% after placement and falls to 1.2% in the
 setup repair after the clock tree, which sizes every cell together for slack and area and changed the
 threshold of 9,948 cells on the main outline.
 
