@@ -11,8 +11,11 @@ and the short outline ``lpddr6_mc_short``, which is lower at the north edge.
 The register map and the protocol at every port are specified in *lpddr6_mc
 interface*, and the structure of the block in *lpddr6_mc plan*.
 
-The figures below come from run 011, in which both outlines passed the whole
-sign-off, and each table names the run that made it.
+This document describes release 1.0, commit 2c07fd6. The figures below come
+from run 011, in which both outlines passed the whole sign-off, and each table
+names the run that made it. The release run (run 012) rebuilt both outlines
+from a clean clone of the release commit, gave the same final netlists and the
+same figures, and passed the sign-off under its release bars.
 
 
 Outline
