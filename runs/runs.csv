@@ -52,3 +52,5 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 011,c6ab1b1,short,global_route,24.1,0.0,5.0,,,10808.8,59.13,18 rows (6.27%) removed; die 72.630 um
 011,c6ab1b1,short,final,29.6,0.0,5.0,,0,10809.7,59.14,ECO 11 delay cells
 011,c6ab1b1,short,signoff,35.7,,4.6,,0,10809.7,59.14,SIGNOFF PASS; IR 1.78%
+012,2c07fd6,main,signoff,23.0,,4.4,,0,10786.3,55.14,release run from a clean clone; SIGNOFF PASS with --release
+012,2c07fd6,short,signoff,35.7,,4.6,,0,10809.7,59.14,release run from a clean clone; SIGNOFF PASS with --release
