@@ -40,7 +40,9 @@ Figures against the README
 --------------------------
 
 The final netlists of both outlines are byte for byte those of run 011, and every figure below equals the
-README's table, which comes from run 011. ``runs/signoff.csv`` was not renewed, since no figure moved.
+README's table, which comes from run 011. ``runs/signoff.csv`` was not renewed, since no figure moved. For the
+same reason this run has no layout pictures of its own: those of run 011 (``images/011_main_routed.png`` and
+``images/011_short_routed.png``) show these layouts.
 
 =============================== ======================= ======================= ==================
 Figure                          Main                    Short                   README (run 011)
