@@ -52,12 +52,51 @@ foreach entry $::macro_clock_pins {
     dict lappend macro_pins [[$iterm getInst] getName] $iterm
 }
 
-# Drive the clock pins of each macro from a buffer of its own beside them, fed from the nearest net of the
-# tree that is 40 to 65 ps ahead of the registers at the fast corner. With the buffer and its wire the macro is
-# then 20 to 40 ps ahead. The earlier edge meets the macro inputs' 50 ps hold time without hold buffers, and
-# the flops that feed the macros have setup slack to spare. The leaf nets beside the return buffers are all
-# behind clock gates, so a macro must not simply join its nearest leaf.
+# Rank the nets of the tree that may feed a macro buffer at x, y by their cost, cheapest first
+proc ranked_taps {candidates x y aim earliest} {
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set best [dict create]
+    foreach candidate $candidates {
+        lassign $candidate net latency points
+        if {$latency < $earliest} {
+            continue
+        }
+        foreach point $points {
+            set distance [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / $dbu}]
+            set sharing [llength [lsearch -all -exact $::macro_taps $net]]
+            set cost [expr {abs($latency - $aim) + 0.2 * $distance + 15.0 * $sharing}]
+            if {$distance <= 70.0 && (![dict exists $best $net] || $cost < [lindex [dict get $best $net] 0])} {
+                dict set best $net [list $cost $net $latency $distance]
+            }
+        }
+    }
+    return [lsort -real -index 0 [dict values $best]]
+}
+
+# Time a macro's inputs from the registers: the worst hold slack at the fast corner and setup at the slow one
+proc macro_slacks {name} {
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set registers [all_registers]
+    set hold [get_property [find_timing_paths -path_delay min -corner fast -from $registers -to $inputs] slack]
+    set setup [get_property [find_timing_paths -path_delay max -corner slow -from $registers -to $inputs] slack]
+    return [list $hold $setup]
+}
+
+# Drive the clock pins of each macro from a buffer of its own beside them, fed from a net of the tree about
+# 60 ps ahead of the registers at the fast corner. The buffer and its wire add 25 to 55 ps, so the macro is
+# then 10 to 35 ps ahead, and its inputs meet their 50 ps hold time from the registers without hold buffers.
+# The flops that feed the macros have setup slack to spare. The leaf nets beside the return buffers are all
+# behind clock gates, so a macro must not simply join its nearest leaf. Taps on the trunk, more than 90 ps
+# ahead of the registers, would slow the tree above the port registers, and a tap is never more than 70 um
+# away. Within those bounds, 5 um of wire weighs like 1 ps off the aim, and each macro already on a net
+# like 15 ps, because every long branch loads its tap: one leaf that fed four return buffers put them 40 ps
+# later than it did one.
 set master BUFx12f_ASAP7_75t_L
+set aim [expr {$mean - 60.0}]
+set earliest [expr {$mean - 90.0}]
+set macro_buffers [dict create]
+set macro_places [dict create]
+set ::macro_taps {}
 dict for {name iterms} $macro_pins {
     set inst [[lindex $iterms 0] getInst]
     set macro_box [$inst getBBox]
@@ -68,36 +107,95 @@ dict for {name iterms} $macro_pins {
     } else {
         set x [expr {[$macro_box xMax] + round(2.0 * $dbu)}]
     }
-    set best ""
-    set best_distance inf
-    foreach candidate $candidates {
-        lassign $candidate net latency points
-        if {$latency < $mean - 65.0 || $latency > $mean - 40.0} {
-            continue
-        }
-        foreach point $points {
-            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_latency $latency
-                set best_distance $distance
-            }
-        }
+    dict set macro_places $name [list $x $y]
+    set taps [ranked_taps $candidates $x $y $aim $earliest]
+    if {[llength $taps] == 0} {
+        error "clock: no net of the clk tree within 70 um and 90 ps of the registers can feed $name"
     }
-    if {$best eq ""} {
-        error "clock: no net of the clk tree lies 40 to 65 ps ahead of the registers for $name"
-    }
+    lassign [lindex $taps 0] cost net latency distance
+    lappend ::macro_taps $net
     set pins {}
     foreach iterm $iterms {
-        $iterm connect $best
+        $iterm connect $net
         lappend pins [sta::db_to_sta_pin $iterm]
     }
     set buffer [insert_buffer -buffer_cell $master -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name macro_clock -net_name macro_clock]
-    set_dont_touch $buffer
-    puts [format "clock: %s from %s (%.1f ps at fast), %.1f um away, through %s" $name [$best getName] $best_latency \
-        [expr {$best_distance / $dbu}] [get_full_name $buffer]]
+    dict set macro_buffers $name [sta::sta_to_db_inst $buffer]
+    puts [format "clock: %s from %s (%.1f ps at fast), %.1f um away, through %s" $name [$net getName] $latency \
+        $distance [get_full_name $buffer]]
 }
+
+# Try the next four taps of each macro whose inputs keep under 15 ps of hold slack and over 60 ps of setup
+# slack, worst first, and keep the tap that gives it the most hold slack while every other macro keeps 15 ps or
+# what it had, and its own setup keeps 25 ps. The estimates of sharing and of the wire are rough, so each try
+# is timed.
+estimate_parasitics -placement
+set slacks [dict create]
+dict for {name iterms} $macro_pins {
+    dict set slacks $name [macro_slacks $name]
+}
+set order {}
+dict for {name timing} $slacks {
+    lappend order [list [lindex $timing 0] $name]
+}
+foreach entry [lsort -real -index 0 $order] {
+    set name [lindex $entry 1]
+    lassign [dict get $slacks $name] hold setup
+    if {$hold >= 15.0 || $setup <= 60.0} {
+        continue
+    }
+    set input [[dict get $macro_buffers $name] findITerm A]
+    set current [$input getNet]
+    lassign [dict get $macro_places $name] x y
+    set best [list $current $hold $slacks]
+    set tried 0
+    foreach tap [ranked_taps $candidates $x $y $aim $earliest] {
+        lassign $tap cost net latency distance
+        if {$net eq $current || $tried == 4} {
+            continue
+        }
+        incr tried
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set trial [dict create]
+        set fits 1
+        dict for {other timing} $slacks {
+            dict set trial $other [macro_slacks $other]
+            if {$other ne $name && [lindex [dict get $trial $other] 0] < min(15.0, [lindex $timing 0])} {
+                set fits 0
+            }
+        }
+        lassign [dict get $trial $name] trial_hold trial_setup
+        puts [format "clock: %s tried on %s (%.1f ps at fast), %.1f um away: hold %.1f ps, setup %.1f ps" $name \
+            [$net getName] $latency $distance $trial_hold $trial_setup]
+        if {$fits && $trial_setup >= 25.0 && $trial_hold > [lindex $best 1] + 1.0} {
+            set best [list $net $trial_hold $trial]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    set slacks [lindex $best 2]
+    set index [lsearch -exact $::macro_taps $current]
+    set ::macro_taps [lreplace $::macro_taps $index $index [lindex $best 0]]
+    puts [format "clock: %s stays on %s" $name [[lindex $best 0] getName]]
+}
+
+# Report each macro's clock arrival and the worst hold and setup slack from the registers into it
+estimate_parasitics -placement
+dict for {name iterms} $macro_pins {
+    set arrival [lindex [clock_pin_latency [sta::db_to_sta_pin [lindex $iterms 0]] fast] 1]
+    lassign [macro_slacks $name] hold setup
+    puts [format "clock: %s %.1f ps ahead of the registers at fast, hold %.1f ps at fast, setup %.1f ps at slow" \
+        $name [expr {$mean - $arrival}] $hold $setup]
+}
+dict for {name buffer} $macro_buffers {
+    set_dont_touch [sta::db_inst_to_sta $buffer]
+}
+
+# Order each scan chain by clock net, so that its links run between registers of one leaf of the tree
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Buffer each output that a register or gate drives directly. The scan outputs are tied off while the ports
 # are buffered at global placement, and the chains are stitched to them after that. Tied outputs never switch
@@ -121,15 +219,14 @@ estimate_parasitics -placement
 report_stage 4_cts_unrepaired
 write_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals_unrepaired.tsv {rst_n reg_rst_n scan_*}
 
+# Save the tree before repair, so that the hold repair can be studied and timed again from it
+write_db $::env(RESULTS_DIR)/4_cts_unrepaired.odb
+
 # Repair setup at the slow corner
 repair_timing_helper -setup
 
-# Repair hold at the fast corner. The platform bars the kit's delay cells along with all its *xp* cells, and
-# about 1,300 inputs with no minimum input delay and the scan links need hold delay, so the delay cells are
-# freed for this repair alone.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+# Repair hold at both corners
 repair_timing_helper -hold
-set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,8 @@
 # Before the clock tree
 
+# Load the layout tool's own hold repair, which the repairs after the tree and the global route use
+source $::env(HOLD_REPAIR_TCL)
+
 # Estimate clock wires on M5, where the trunks are routed. The platform's figure of 51 ohm/um is an average
 # over the lower layers and makes the tree deeper than it needs to be.
 set_wire_rc -clock -layer M5

@@ -13,4 +13,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 # from is named here.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Hold margin of every repair, which covers the difference between the flow's extraction and the sign-off's
 export HOLD_SLACK_MARGIN = 5
+
+# Hold repair pads the ends that need it with the kit's RVT delay cells. They give about a quarter more delay
+# than the LVT ones for the same area, at a fraction of the leakage, and the port inputs need 35 to 50 ps each.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

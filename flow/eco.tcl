@@ -20,6 +20,12 @@ proc extract_corners {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+
+    # Read the constraints again, so that the port budgets count from the mean clock arrival of the routed
+    # layout, as sign-off's do. The reference register chosen after the clock tree had drifted 4 ps later
+    # than the routed mean, which showed every port input 4 ps more hold slack than sign-off found.
+    set ::clock_tree_built 1
+    source $::env(CONSTRAINTS_SDC)
 }
 
 # List the endpoints under a margin, worst first
@@ -62,11 +68,298 @@ proc cell_states {block} {
     return $states
 }
 
+# Legalize the new, resized and moved cells with the others locked, so that their wires still reach their
+# pins, and route their nets and the nets that removed buffers joined again
+proc reroute_changes {block before joined} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            lappend changed $inst
+        }
+    }
+    puts "eco: [llength $changed] cells added, resized or moved"
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Remove the wires of the changed cells' nets and of the joined nets
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach name $joined {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $nets] nets to route again"
+
+    # Route the changed nets
+    global_route -end_incremental
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+        lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+    }
+    detailed_route {*}$route_args
+    set markers [detailed_route_num_drvs]
+    puts "eco: $markers violations left by the router, [check_antennas] antenna violations"
+    if {$markers > 0} {
+        error "eco: the router left $markers violations, listed in $::env(REPORTS_DIR)/5_4_eco_drc.rpt"
+    }
+
+    # Fill the rows and connect the new cells to the supplies
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+}
+
+# Put a buffer beside each input port whose net still breaks a slew limit after repair_design, which leaves
+# the port's own wire as it is. The port's outside driver then sees only the buffer's pin.
+proc buffer_input_ports {} {
+    set block [ord::get_db_block]
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set ports {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT" && [lsearch -exact $ports $bterm] < 0} {
+                lappend ports $bterm
+            }
+        }
+    }
+    foreach bterm $ports {
+        set box [$bterm getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set loads [lmap iterm [[$bterm getNet] getITerms] {sta::db_to_sta_pin $iterm}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+            -buffer_name port_slew -net_name port_slew
+        puts "eco: buffer put beside input [$bterm getName] for the slew on its wire"
+    }
+}
+
 # Time the routed layout. Hold keeps the margin of the repairs before routing.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_margin 0.0
 extract_corners $::env(OBJECTS_DIR)/5_4_eco_routed.spef
 report_slack "routed layout"
+
+# Find the hold buffers that the repairs before routing left, by the names that they give them, with the hold
+# buffers and the other pins that each one drives
+set hold_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(eco_)?hold[0-9]+$} [$inst getName]]} {
+        dict set hold_buffers [$inst getName] $inst
+    }
+}
+proc buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: [$inst getName] has no input"
+}
+set roots {}
+foreach {name inst} $hold_buffers {
+    set children($name) {}
+    set ends($name) {}
+    set net [[$inst getFirstOutput] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[dict exists $hold_buffers [[$iterm getInst] getName]]} {
+            lappend children($name) [$iterm getInst]
+        } else {
+            lappend ends($name) [sta::db_to_sta_pin $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend ends($name) [sta::db_to_sta_port $bterm]
+    }
+    set driver [[[buffer_input $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $hold_buffers [[$driver getInst] getName]]} {
+        lappend roots $inst
+    }
+}
+
+# Trace a net back through buffers to the input port that drives it, if one does
+proc driven_from_port {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![get_property [sta::db_inst_to_sta [$driver getInst]] is_buffer]} {
+            return 0
+        }
+        set net [[buffer_input [$driver getInst]] getNet]
+    }
+    return 0
+}
+
+# Take the hold buffers off every chain that does not start at an input port and whose ends all keep more
+# than the hold margin at both corners. Delay cells then go back in front of each end that the routed wires,
+# with estimates for the nets that the removal joined, leave under the margin, so a cell stays only where the
+# routed layout needs it. Chains from input ports need nearly all of their delay, since those inputs have no
+# minimum outside delay, and are left alone.
+set removable {}
+set removed_ends {}
+set joined [dict create]
+foreach root $roots {
+    if {[driven_from_port [[buffer_input $root] getNet]]} {
+        continue
+    }
+    set chain [list $root]
+    set tree_ends $ends([$root getName])
+    set queue $children([$root getName])
+    while {[llength $queue] > 0} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend chain $inst
+        lappend tree_ends {*}$ends([$inst getName])
+        lappend queue {*}$children([$inst getName])
+    }
+    set spare 1
+    foreach pin $tree_ends {
+        foreach corner {fast slow} {
+            set path [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 1 \
+                -endpoint_path_count 1]
+            if {[llength $path] > 0 && [get_property [lindex $path 0] slack] <= $hold_margin} {
+                set spare 0
+            }
+        }
+    }
+    if {!$spare} {
+        continue
+    }
+    foreach inst $chain {
+        lappend removable [$inst getName]
+        dict set joined [[[buffer_input $inst] getNet] getName] 1
+        dict set joined [[[$inst getFirstOutput] getNet] getName] 1
+    }
+    foreach pin $tree_ends {
+        lappend removed_ends [get_full_name $pin]
+    }
+}
+puts "eco: [llength $removable] of [dict size $hold_buffers] hold buffers stand on chains with slack to spare"
+
+# Return the worst hold slack through a pin over both corners
+proc worst_hold {pin} {
+    set worst inf
+    foreach corner {fast slow} {
+        set path [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 1 \
+            -endpoint_path_count 1]
+        if {[llength $path] > 0} {
+            set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+        }
+    }
+    return $worst
+}
+
+# Remove them, time the joined nets on placement estimates and the rest on the extraction, and put delay cells
+# back where an end needs them. A cell goes next to its end, the smallest of the kit's RVT delay cells whose
+# delay at the fast corner covers what the end lacks, or the largest, up to four for an end. The list of
+# buffers is checked first, because an empty or unmatched list removes every buffer of the design.
+set recovered 0
+if {[llength $removable] > 0} {
+    set instances [get_cells $removable]
+    if {[llength $instances] != [llength $removable]} {
+        error "eco: [llength $instances] of [llength $removable] hold buffers found by name"
+    }
+    set before [cell_states $block]
+    remove_fillers
+    set count [llength [$block getInsts]]
+    global_route -start_incremental
+    remove_buffers $instances
+    if {$count - [llength [$block getInsts]] != [llength $removable]} {
+        error "eco: [expr {$count - [llength [$block getInsts]]}] cells removed for [llength $removable] hold buffers"
+    }
+    source [file join [file dirname [info script]] net_parasitics.tcl]
+    set kept [dict create]
+    set survivors [dict create]
+    foreach net [$block getNets] {
+        if {[dict exists $joined [$net getName]]} {
+            dict set survivors [$net getName] 1
+        } else {
+            dict set kept [$net getName] 1
+        }
+    }
+    set estimates $::env(OBJECTS_DIR)/5_4_eco_estimate.spef
+    estimate_parasitics -placement -spef_file $estimates
+    set extracted $::env(OBJECTS_DIR)/5_4_eco_kept.spef
+    copy_net_parasitics $::env(OBJECTS_DIR)/5_4_eco_routed.spef $extracted $kept
+    foreach corner {slow fast} {
+        set part $::env(OBJECTS_DIR)/5_4_eco_joined_$corner.spef
+        set copied [copy_net_parasitics [file rootname $estimates]_$corner.spef $part $survivors]
+        if {$copied != [dict size $survivors]} {
+            error "eco: $copied of [dict size $survivors] joined nets found in the estimates for $corner"
+        }
+        read_spef -corner $corner $extracted
+        read_spef -corner $corner $part
+    }
+    report_slack "without the removed hold buffers"
+    set put_back 0
+    foreach name [lsort -unique $removed_ends] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports $name]
+        }
+        set cells 0
+        while {$cells < 4 && [set slack [worst_hold $pin]] < $hold_margin} {
+            set lack [expr {$hold_margin - $slack}]
+            set cell [lindex $::env(HOLD_DELAY_CELLS) end]
+            foreach candidate $::env(HOLD_DELAY_CELLS) limit {12.0 18.0 25.0 inf} {
+                if {$lack <= $limit} {
+                    set cell $candidate
+                    break
+                }
+            }
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net
+            incr cells
+        }
+        incr put_back $cells
+    }
+    set recovered [expr {[llength $removable] - $put_back}]
+    puts "eco: [llength $removable] hold buffers removed, $put_back delay cells put back"
+    reroute_changes $block $before [dict keys $survivors]
+    extract_corners $::env(OBJECTS_DIR)/5_4_eco_recovered.spef
+    report_slack "recovered layout"
+}
+
 set hold_ends [endpoints_under fast min $hold_margin]
 set setup_ends [endpoints_under slow max $setup_margin]
 set electrical [electrical_misses]
@@ -74,10 +367,17 @@ print_ends hold $hold_ends
 print_ends setup $setup_ends
 puts "eco: $electrical slew and capacitance violations"
 
-# Pass the database through when every endpoint keeps its margin
+# Pass the database through when nothing was removed and every endpoint keeps its margin
 if {[llength $hold_ends] == 0 && [llength $setup_ends] == 0 && $electrical == 0} {
-    puts "eco: hold meets $hold_margin ps, setup $setup_margin ps and every slew and load its limit, database passed through unchanged"
-    file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
+    if {$recovered == 0} {
+        puts "eco: hold meets $hold_margin ps, setup $setup_margin ps and every slew and load its limit, database passed through unchanged"
+        file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
+        exit
+    }
+    puts "eco: $recovered hold buffers removed, hold meets $hold_margin ps, setup $setup_margin ps and every slew and load its limit"
+    source [file join [file dirname [info script]] after_fill.tcl]
+    write_db $results/5_4_eco.odb
+    write_sdc $results/5_4_eco.sdc
     exit
 }
 
@@ -95,6 +395,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # changes, and the extraction after routing judges them.
     if {$electrical > 0} {
         repair_design
+        buffer_input_ports
     }
 
     # Repair setup first, as the delay cells go on paths with setup to spare
@@ -117,65 +418,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             [get_full_name $pin] [endpoint_slack $pin fast min]]
     }
 
-    # Find the new, resized and moved cells
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-            lappend changed $inst
-        }
-    }
-    puts "eco: [llength $changed] cells added, resized or moved"
-
-    # Legalize the changed cells alone. The others are locked, so that their wires still reach their pins.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Remove the wires of the changed cells' nets
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $nets $net] < 0} {
-                lappend nets $net
-            }
-        }
-    }
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [llength $nets] nets to route again"
-
-    # Route the changed nets
-    global_route -end_incremental
-    set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
-    if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-        lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
-    }
-    detailed_route {*}$route_args
-    set markers [detailed_route_num_drvs]
-    puts "eco: $markers violations left by the router, [check_antennas] antenna violations"
-    if {$markers > 0} {
-        error "eco: the router left $markers violations, listed in $reports/5_4_eco_drc.rpt"
-    }
-
-    # Fill the rows and connect the new cells to the supplies
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    global_connect
+    reroute_changes $block $before {}
 
     # Time the repaired layout
     extract_corners $::env(OBJECTS_DIR)/5_4_eco_round$round.spef
@@ -194,7 +437,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # Check the filled rows
 source [file join [file dirname [info script]] after_fill.tcl]
 
-puts [format "eco: rounds %d, delay cells %d, %d s" [expr {min($round, $rounds)}] $added \
+puts [format "eco: hold buffers removed %d, rounds %d, delay cells %d, %d s" $recovered [expr {min($round, $rounds)}] $added \
     [expr {[clock seconds] - $start}]]
 if {[worst_slack -corner fast -min] < 0.0 || [worst_slack -corner slow -max] < 0.0} {
     error "eco: timing still misses after $rounds rounds"
@@ -207,3 +450,4 @@ if {[llength $hold_ends] > 0 || [llength $setup_ends] > 0} {
 }
 
 write_db $results/5_4_eco.odb
+write_sdc $results/5_4_eco.sdc

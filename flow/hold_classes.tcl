@@ -382,32 +382,7 @@ estimate_parasitics -placement -spef_file $estimates
 time_classes "removed estimated"
 time_ends "removed estimated"
 
-# Copy the parasitics of the listed nets from one SPEF file to another, with the whole name map
-proc copy_net_parasitics {source target nets} {
-    set input [open $source]
-    set output [open $target w]
-    set names [dict create]
-    set keep 1
-    set copied 0
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\*D_NET (\S+)} $line -> key]} {
-            set name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
-            set keep [dict exists $nets [string map {\\ ""} $name]]
-            incr copied $keep
-        } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
-            dict set names $key $name
-        }
-        if {$keep} {
-            puts $output $line
-        }
-        if {$line eq "*END"} {
-            set keep 0
-        }
-    }
-    close $input
-    close $output
-    return $copied
-}
+source [file join [file dirname [info script]] net_parasitics.tcl]
 
 # Time it on the extracted parasitics, with estimates for the nets that the removal joined. The extracted file
 # no longer fits the nets that the removal deleted or joined, so they are left out of it.
@@ -452,3 +427,18 @@ foreach label {"buffered extracted" "buffered estimated" "removed estimated" "re
         puts [format "%-32s %8s %8s %8s %8s" "$label, $corner" {*}$row]
     }
 }
+
+# Hold the counts to the plan's bounds: at most 3,300 hold buffers, of which at most 1,200 on scan links and
+# at most 20 on macro inputs
+set over {}
+foreach {key bound} {total 3300 scan 1200 macro 20} {
+    set number [expr {$key eq "total" ? [llength $buffers] : $count($key)}]
+    puts [format "hold: %-6s %5d hold buffers, bound %5d" $key $number $bound]
+    if {$number > $bound} {
+        lappend over "$key $number over $bound"
+    }
+}
+if {[llength $over] > 0} {
+    error "hold: hold buffers over the plan's bounds: [join $over {, }]"
+}
+puts "hold: every hold buffer count within the plan's bounds"
