@@ -18,12 +18,12 @@ FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
 FINAL_GDS := $(LAYOUT_RESULTS)/6_final.gds
 
 # Inputs that only the stages after placement read. Each set restarts the flow at its own stage.
-CTS_INPUTS := flow/cts.mk flow/before_clock_tree.tcl flow/after_clock_tree.tcl flow/stage_report.tcl \
-	scripts/clock_report.tcl
-ROUTE_INPUTS := flow/route.mk flow/after_global_route.tcl flow/before_detail_route.tcl \
-	flow/after_detail_route.tcl flow/after_fill.tcl
+CTS_INPUTS := flow/cts.mk flow/before_clock_tree.tcl flow/after_clock_tree.tcl flow/scan_order.tcl \
+	flow/stage_report.tcl scripts/clock_report.tcl tools/hold_repair.tcl
+ROUTE_INPUTS := flow/route.mk tools/before_global_route.tcl flow/after_global_route.tcl \
+	flow/before_detail_route.tcl flow/after_detail_route.tcl flow/after_fill.tcl
 FINISH_INPUTS := flow/finish.mk flow/before_final_report.tcl flow/after_final_report.tcl
-ECO_INPUTS := flow/eco.tcl
+ECO_INPUTS := flow/eco.tcl flow/net_parasitics.tcl
 PLACE_INPUTS = $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(FINISH_INPUTS) $(VIEWS_INPUTS),$(sort $(wildcard flow/*)))
 
 # Global and detailed routing run on more threads than the other stages
@@ -34,6 +34,7 @@ ROUTE_THREADS := 8
 LAYPNR := $(shell command -v laypnr)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	OUTLINE=$(OUTLINE) WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) OPENROAD_EXE=$(LAYPNR) \
+	HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/before_global_route.tcl \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
 	-o $(CURDIR)/$(LAYOUT_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -116,13 +117,14 @@ $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 $(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell
 
-# Timing ECO on the filled layout, which stays as 5_3_fillcell.odb. The stages after it read 5_route.odb.
+# Timing ECO on the filled layout, which stays as 5_3_fillcell.odb. The stages after it read 5_route.odb and
+# the constraints that the ECO read again on the routed layout.
 $(ROUTED_DB): $(LAYOUT_RESULTS)/5_3_fillcell.odb $(LAYOUT_DIR)/eco.sha256
 	@echo "layout: timing ECO of the $(OUTLINE) outline on $(ROUTE_THREADS) threads"
-	rm -f $(LAYOUT_RESULTS)/5_4_eco.odb
+	rm -f $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/5_4_eco.sdc
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(LAYOUT_RESULTS)/5_4_eco.sdc $(LAYOUT_RESULTS)/5_route.sdc
 	cp $(LAYOUT_RESULTS)/5_4_eco.odb $@
-	$(ORFS) do-5_route.sdc
 
 # Final report on the extracted layout, with the DEF that sign-off reads
 $(FINAL_DEF): $(ROUTED_DB) $(LAYOUT_DIR)/finish.sha256
