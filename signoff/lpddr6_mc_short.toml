@@ -7,6 +7,11 @@ synth = "build/synth/lpddr6_mc.v"
 def = "build/layout/short/results/asap7/lpddr6_mc/base/6_final.def"
 gds = "build/layout/short/results/asap7/lpddr6_mc/base/6_final.gds"
 
+# power on the sustained workload below release 1.0's
+[[goal]]
+figure = "power_mw"
+max = 89.5
+
 # Feed points of the supply mesh for static IR analysis
 [power]
 # Bump sites from 3_3_place_gp.def, written by scripts/bump_sites.py
