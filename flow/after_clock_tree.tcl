@@ -89,8 +89,8 @@ proc macro_slacks {name} {
 # behind clock gates, so a macro must not simply join its nearest leaf. Taps on the trunk, more than 90 ps
 # ahead of the registers, would slow the tree above the port registers, and a tap is never more than 70 um
 # away. Within those bounds, 5 um of wire weighs like 1 ps off the aim, and each macro already on a net
-# like 15 ps, because every long branch loads its tap: one leaf that fed four return buffers put them 40 ps
-# later than it did one.
+# like 15 ps, because every long branch loads its tap: one leaf that fed four return buffers put them about
+# 35 ps later than another leaf put the one macro that it fed.
 set master BUFx12f_ASAP7_75t_L
 set aim [expr {$mean - 60.0}]
 set earliest [expr {$mean - 90.0}]
