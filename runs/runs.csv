@@ -54,3 +54,9 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 011,c6ab1b1,short,signoff,35.7,,4.6,,0,10809.7,59.14,SIGNOFF PASS; IR 1.78%
 012,2c07fd6,main,signoff,23.0,,4.4,,0,10786.3,55.14,release run from a clean clone; SIGNOFF PASS with --release
 012,2c07fd6,short,signoff,35.7,,4.6,,0,10809.7,59.14,release run from a clean clone; SIGNOFF PASS with --release
+013,d9f65a1,main,global_route,13.9,0.0,5.2,,,10478.5,53.99,hold padded only under the margin; chains ordered by clock leaf; RVT delay cells
+013,d9f65a1,main,final,29.9,0.0,5.0,,0,10462.8,53.93,ECO took off 663 hold buffers and put back 402 cells; 37 more in two rounds
+013,d9f65a1,main,signoff,42.6,,0.4,,0,10462.8,53.93,SIGNOFF PASS; 1540 hold buffers (release 1.0: 5767); 88.95 mW
+013,d9f65a1,short,global_route,17.9,0.0,5.1,,,10490.8,57.86,hold padded only under the margin; chains ordered by clock leaf; RVT delay cells
+013,d9f65a1,short,final,28.8,0.0,5.0,,0,10479.7,57.82,ECO took off 575 hold buffers and put back 369 cells; 36 more in two rounds
+013,d9f65a1,short,signoff,44.9,,1.0,,0,10479.7,57.82,SIGNOFF PASS; 1396 hold buffers (release 1.0: 5496); 89.34 mW
