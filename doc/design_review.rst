@@ -12,7 +12,8 @@ while the plan was written out, and F12 to F19 by the protocol models,
 synthesis, the four-state reset simulation and the tests of the RTL. S1 to S5
 come from a second reading of the plan after the first layout, and each was
 then run as a test on the RTL. H1 to H3 come from a reading of the signed-off
-databases as chip integration would read the hand-off.
+databases as chip integration would read the hand-off, and H4 to H7 from the
+study of release 1.0's hold repair in run 013.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +458,48 @@ databases as chip integration would read the hand-off.
        on ten ``scan_out`` ports.
      - ``make checks-final`` on both outlines in run 011; it fails on its bad
        input (the test enable of one clock gate tied low) on the final netlist
+   * - H4
+     - Release 1.0's main outline carried 5,767 hold buffers, 343 of them on
+       342 macro inputs of which 1 failed without them. The hold repair also
+       padded ends that met its margin: after the clock tree 1,126 scan-input
+       and 260 macro-input ends that met 5 ps got delay cells, and at the
+       global route 169 ends under the margin got 1,388 buffers.
+     - minor
+     - Hold is repaired only at ends under the margin, with RVT delay cells.
+       The routed ECO takes the hold buffers off chains whose ends keep more
+       than the margin and puts cells back only where the extraction needs
+       them. The margin of 5 ps is derived in the plan.
+     - ``make hold-classes``, which fails above 3,300 hold buffers, 1,200 on
+       scan links or 20 on macro inputs, and fails on release 1.0's main
+       database; run 013
+   * - H5
+     - The chains were stitched by location before the clock tree, so 6,565
+       of 11,627 links joined flops on different leaves. Those links carried
+       3,141 of the 3,143 hold buffers in front of scan inputs, because the
+       launch and capture clocks of such a link take separate paths.
+     - minor
+     - Each chain is ordered again by clock net after the tree, which leaves
+       2,000 links between leaves.
+     - ``make checks-final``: scan shift through all 16 chains of each final
+       netlist; run 013
+   * - H6
+     - The port budgets counted from the register nearest the mean clock
+       arrival after the tree. By the routed layout that register sat 4 ps
+       after the routed mean, so the flow saw every port input 4 ps better
+       than sign-off, and with hold padded only where needed two port inputs
+       missed hold at sign-off by up to 2 ps.
+     - minor
+     - The routed ECO reads the constraints again after each extraction, so
+       the budgets count from the routed mean, as sign-off does.
+     - sign-off timing of both levels in run 013
+   * - H7
+     - Each macro clock buffer took the nearest net in a latency window. When
+       the window moved earlier, four return buffers hung long branches on
+       one leaf, which then clocked them about 35 ps later than another leaf
+       clocked the one macro that it fed. Their inputs kept under 5 ps of
+       hold slack, and the repairs before routing padded them.
+     - minor
+     - The tap is chosen by a cost that counts the macros already on a net,
+       and a macro left under 15 ps of hold slack tries its next four taps,
+       each timed.
+     - ``make hold-classes``, macro inputs; run 013

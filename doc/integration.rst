@@ -11,11 +11,12 @@ and the short outline ``lpddr6_mc_short``, which is lower at the north edge.
 The register map and the protocol at every port are specified in *lpddr6_mc
 interface*, and the structure of the block in *lpddr6_mc plan*.
 
-This document describes release 1.0, commit 2c07fd6. The figures below come
-from run 011, in which both outlines passed the whole sign-off, and each table
-names the run that made it. The release run (run 012) rebuilt both outlines
-from a clean clone of the release commit, gave the same final netlists and the
-same figures, and passed the sign-off under its release bars.
+This document describes release 1.1, whose layouts were built in run 013,
+in which both outlines passed the whole sign-off. Each table names the run
+that made it. The outline, pins, macros, blockages, straps and bump sites did
+not change from release 1.0, so their tables still name run 011. Release 1.1
+changed the hold repair, the order of the scan chains and the clocking of the
+macros, and with them the clock arrival, the timing models and the power.
 
 
 Outline
@@ -394,7 +395,7 @@ bench's workload run and ideal supplies at the bump points. Each macro draws
 its Liberty clock energy plus the power that the specification's limits give
 it, so the figures are on the safe side.
 
-.. list-table:: Power on the workload at the typical corner, run 011
+.. list-table:: Power on the workload at the typical corner, run 013
    :header-rows: 1
    :widths: 20 25 25 30
 
@@ -403,15 +404,15 @@ it, so the figures are on the safe side.
      - Macros
      - Mean current at 0.7 V
    * - main
-     - 89.2 mW
+     - 89.0 mW
      - 76.2 mW
      - 127 mA
    * - short
-     - 89.5 mW
+     - 89.3 mW
      - 76.2 mW
      - 128 mA
 
-.. list-table:: Static IR drop from the bump sites down, run 011
+.. list-table:: Static IR drop from the bump sites down, run 013
    :header-rows: 1
    :widths: 12 9 16 33 30
 
@@ -427,14 +428,14 @@ it, so the figures are on the safe side.
      - 0.91% (6.4 mV)
    * - main
      - VSS
-     - 1.61% (11.2 mV)
-     - write queue payload macro
-     - 0.89% (6.3 mV)
+     - 1.61% (11.3 mV)
+     - macro clock buffer between write buffers 1 and 3
+     - 0.89% (6.2 mV)
    * - short
      - VDD
-     - 1.78% (12.5 mV)
+     - 1.78% (12.4 mV)
      - return buffer 3
-     - 0.72% (5.0 mV)
+     - 0.72% (5.1 mV)
    * - short
      - VSS
      - 1.43% (10.0 mV)
@@ -486,7 +487,7 @@ routed layout at its slow and fast corners. The mean is taken over all the
 clock's registers. The spread is the latest port register less the earliest,
 and the offset is the largest distance of a port register from the mean.
 
-.. list-table:: Clock arrival at the registers, run 011 (ps)
+.. list-table:: Clock arrival at the registers, run 013 (ps)
    :header-rows: 1
    :widths: 11 12 10 13 24 13 17
 
@@ -500,65 +501,65 @@ and the offset is the largest distance of a port register from the mean.
    * - main
      - ``clk``
      - slow
-     - 252.1
-     - 242.8 to 279.3
-     - 36.5
-     - 27.2
+     - 255.4
+     - 243.7 to 282.7
+     - 39.0
+     - 27.3
    * - main
      - ``clk``
      - fast
-     - 152.4
-     - 143.4 to 173.3
-     - 29.9
-     - 20.9
+     - 154.7
+     - 143.2 to 180.3
+     - 37.1
+     - 25.6
    * - main
      - ``reg_clk``
      - slow
-     - 91.6
+     - 91.3
      - 91.0 to 92.0
      - 1.0
-     - 0.6
+     - 0.7
    * - main
      - ``reg_clk``
      - fast
-     - 56.3
-     - 55.9 to 56.9
-     - 1.0
+     - 56.2
+     - 55.9 to 56.8
+     - 0.9
      - 0.6
    * - short
      - ``clk``
      - slow
-     - 256.3
-     - 244.3 to 279.0
-     - 34.7
-     - 22.7
+     - 258.7
+     - 245.8 to 279.0
+     - 33.2
+     - 20.3
    * - short
      - ``clk``
      - fast
-     - 156.0
-     - 148.6 to 173.3
-     - 24.7
-     - 17.3
+     - 157.5
+     - 149.7 to 177.5
+     - 27.8
+     - 20.0
    * - short
      - ``reg_clk``
      - slow
-     - 67.3
-     - 66.9 to 67.6
-     - 0.7
+     - 67.1
+     - 66.7 to 67.5
+     - 0.8
      - 0.4
    * - short
      - ``reg_clk``
      - fast
-     - 39.2
+     - 39.1
      - 38.6 to 39.6
      - 1.0
-     - 0.6
+     - 0.5
 
 ``clk`` has 11,563 registers, of which 1,816 are port registers, and
 ``reg_clk`` has 80, of which 75 are port registers. The clocks check of the
 sign-off command measures the same offset in its own timing run and holds it
-to 56.25 ps (5% of the period). In run 011 it gave 27.4 ps at the slow corner
-and 21.4 ps at the fast corner in the main outline, and 21.4 ps and 16.4 ps in
+to 56.25 ps (5% of the period). In run 013 it gave 27.9 ps at the slow corner
+and 26.1 ps at the fast corner in the main outline, and 21.0 ps and 20.7 ps in
 the short one.
 
 Balance your clock to the block's registers, not to the ``clk`` pin. The
@@ -711,7 +712,7 @@ Scan
 The block has 16 scan chains of mux-D flops, one clock domain a chain, which
 hold all 11,643 flops of the block.
 
-.. list-table:: Scan chains of both outlines, run 011
+.. list-table:: Scan chains of both outlines, run 013
    :header-rows: 1
    :widths: 24 16 20 40
 
@@ -764,11 +765,13 @@ synchronizers and takes both resets straight from their pins, so the tester
 controls every reset. Other combinations, such as the capture cycles of a test
 program, were not timed.
 
-The chains are stitched by location after placement, so each outline has
-chains of its own, and the order of the flops differs between the outlines.
-In run 011 the scan shift check simulated all 16 chains on each outline's
-final netlist, and both outlines gave the lengths and polarities in the
-table. Take each chain's order from the netlist of the outline you use.
+The chains are stitched by location after placement and ordered again by
+clock leaf after the clock tree, so each outline has chains of its own, and
+the order of the flops differs between the outlines. A chain keeps its flops
+and its ports through the second ordering. In run 013 the scan shift check
+simulated all 16 chains on each outline's final netlist, and both outlines
+gave the lengths and polarities in the table. Take each chain's order from the
+netlist of the outline you use.
 
 
 Resetting one domain alone
@@ -860,9 +863,10 @@ The installed OpenROAD (26Q2) can't read ``lpddr6_mc.odb`` and stops with
 database version. Read the DEF in any other flow, together with the kit's LEF
 files and those of the SRAM macros.
 
-The standard cells of the final layout are LVT, apart from 1.5% SLVT cells in
-the main outline (1,190 of 77,192) and 1.6% in the short one (1,249 of
-77,612). Tap and filler cells are not counted.
+The standard cells of the final layout are LVT, apart from 1.6% SLVT cells in
+the main outline (1,187 of 72,769) and 1.6% in the short one (1,196 of
+73,258), and the RVT delay cells of the hold repair (1,521 and 1,402). Tap and
+filler cells are not counted.
 
 The SDC files give every port budget against the routed clock tree, with each
 delay referenced to the clock pin of a register at the mean arrival
@@ -889,7 +893,7 @@ when a Liberty file lacks the cell or one of the two arcs. The logs are
 ``read_lef.log``, ``read_slow.log`` and ``read_fast.log`` in the views folder.
 To read views in another folder, run ``make views-read VIEWS_DIR=path``.
 
-.. list-table:: Views read back, main outline, run 011
+.. list-table:: Views read back, main outline, run 013
    :header-rows: 1
    :widths: 30 70
 
@@ -904,7 +908,8 @@ To read views in another folder, run ``make views-read VIEWS_DIR=path``.
      - ``VDD`` (POWER) and ``VSS`` (GROUND), each 68 shapes on M9 inside the
        outline
    * - LEF obstructions
-     - LVTN, LVTP, SLVTN, SLVTP and M1 to M9, each over the whole outline
+     - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP and M1 to M9, each over the whole
+       outline
    * - Liberty area, both corners
      - 28,512.9 um2
    * - Liberty pins, both corners
@@ -913,15 +918,15 @@ To read views in another folder, run ``make views-read VIEWS_DIR=path``.
      - 751 setup, 747 hold, 1,394 clock to output, and 2 each of minimum
        pulse width, minimum period, minimum and maximum clock tree path
    * - ``axi_awvalid``, slow
-     - setup 25.27 ps, hold 198.91 ps
+     - setup 28.88 ps, hold 196.08 ps
    * - ``clk`` to ``axi_awready``, slow
-     - 443.42 ps early, 489.82 ps late
+     - 450.82 ps early, 504.40 ps late
    * - ``axi_awvalid``, fast
-     - setup -0.49 ps, hold 124.88 ps
+     - setup -0.18 ps, hold 125.62 ps
    * - ``clk`` to ``axi_awready``, fast
-     - 262.68 ps early, 290.22 ps late
+     - 270.48 ps early, 299.48 ps late
 
-.. list-table:: Views read back, short outline, run 011
+.. list-table:: Views read back, short outline, run 013
    :header-rows: 1
    :widths: 30 70
 
@@ -936,7 +941,8 @@ To read views in another folder, run ``make views-read VIEWS_DIR=path``.
      - ``VDD`` (POWER) and ``VSS`` (GROUND), each 68 shapes on M9 inside the
        outline
    * - LEF obstructions
-     - LVTN, LVTP, SLVTN, SLVTP and M1 to M9, each over the whole outline
+     - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP and M1 to M9, each over the whole
+       outline
    * - Liberty area, both corners
      - 26,724.6 um2
    * - Liberty pins, both corners
@@ -945,13 +951,13 @@ To read views in another folder, run ``make views-read VIEWS_DIR=path``.
      - 751 setup, 747 hold, 1,394 clock to output, and 2 each of minimum
        pulse width, minimum period, minimum and maximum clock tree path
    * - ``axi_awvalid``, slow
-     - setup 50.03 ps, hold 178.72 ps
+     - setup 56.47 ps, hold 192.54 ps
    * - ``clk`` to ``axi_awready``, slow
-     - 515.23 ps early, 590.92 ps late
+     - 471.58 ps early, 582.05 ps late
    * - ``axi_awvalid``, fast
-     - setup 8.47 ps, hold 117.33 ps
+     - setup 10.42 ps, hold 126.08 ps
    * - ``clk`` to ``axi_awready``, fast
-     - 293.72 ps early, 327.48 ps late
+     - 271.88 ps early, 326.28 ps late
 
 The 20 pins without an arc are the same in both outlines and both models.
 
@@ -994,5 +1000,5 @@ extraction model, so the one SPEF serves both corners.
 
 The kit has no LVS deck, so the sign-off traced the GDS's metal and vias to the
 cells' pins, with the SRAMs as black boxes with their LEF pins. Its DRC deck
-ran on 60 of each die's 296 windows in run 011. Check the merged chip GDS with
+ran on 60 of each die's 296 windows in run 013. Check the merged chip GDS with
 your own decks.

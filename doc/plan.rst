@@ -515,8 +515,9 @@ requests, and those requests are lost with the reset.
 The clock enters at the centre of the north edge, about 176 um from either
 end of the core, and a tree built for the ``clk`` registers is expected near
 300 ps of insertion delay. The SRAM macros are taken off the clock net while
-the tree is built and joined to the register tree afterwards, at a point
-about 40 ps earlier than the flops that feed them (see Macros below). A
+the tree is built and joined to the register tree afterwards, 18 to 49 ps
+earlier than the register mean at the fast corner in run 013 (see Macros
+below). A
 separate macro tree, as the tree builder makes by default, clocked macros
 150 ps ahead of the flops in the ASAP7 notes of the sign-off command, which
 would break setup into the macros.
@@ -556,7 +557,14 @@ known values. The gate's test enable is ``scan_en``.
 
 Scan uses mux-D flops in 16 chains, one clock domain a chain. The flops are
 swapped for scan flops after the floorplan, and the chains are stitched by
-location after global placement.
+location after global placement. Once the clock tree is built, each chain is
+ordered again by clock net. A chain keeps its flops and its ports, the flops
+on one leaf of the tree follow each other, and the leaves follow a U from the
+west edge and back. A link between two flops of one leaf shares their whole
+clock path, so neither on-chip variation nor skew takes hold slack from it.
+In release 1.0 the links between leaves carried 3,141 of the 3,143 hold
+buffers in front of scan inputs, and the new order cuts those links from
+about 6,600 to 2,000.
 
 .. list-table::
    :header-rows: 1
@@ -825,19 +833,28 @@ script that takes the outline as a parameter and finds each macro by its
 master and instance name.
 
 Macro inputs need 50 ps of hold in their typical-only views. This is met
-first by clocking the macros about 40 ps ahead of the flops that drive them,
+first by clocking the macros ahead of the flops that drive them,
 and by placement, because buffer chains on about 1,100 macro inputs would cost
 some 5,000 cells. The inputs come straight from flops, so their setup side
 has the slack to give, and the channels take the buffers that remain.
 
 The macros' clock pins are taken off the clock net before the tree is built,
 because the tree builder would otherwise put them on a tree of their own.
-After the tree, each macro gets its own BUFx12f, fed from the tree net whose
-arrival is 40 to 65 ps ahead of the register mean. In the first routed pass
-the macros are clocked 21 to 38 ps ahead of the registers at the fast corner.
-Hold repair after the tree may use the kit's HB delay cells, with a 5 ps
-margin, and added about 4,900 buffers, most of them on port inputs, whose
-minimum outside delay is 0, and on scan links.
+After the tree, each macro gets its own BUFx12f beside its clock pins, fed
+from a net of the tree above the clock gates. The tap is the net with the
+least cost: the distance of its latency at the fast corner from 60 ps ahead
+of the register mean, 1 ps for every 5 um of wire, and 15 ps for every macro
+already on that net, because each long branch loads its tap (one leaf that fed
+four return buffers put them about 35 ps later than another leaf put the one
+macro that it fed). Taps more than
+70 um away or more than 90 ps ahead, on the trunk, are not used. A macro whose
+inputs then keep under 15 ps of hold slack from the registers, and whose
+inputs have more than 60 ps of setup slack, tries its next four taps, each
+timed, and keeps the one that gives it the most hold slack without taking
+another macro under 15 ps. In run 013 the routed macros are clocked 18 to 49 ps
+(main outline) and 20 to 32 ps (short) ahead of the register mean at the fast
+corner. The hold repair and its margin are described under the timing
+budgets.
 
 
 Power grid and IR drop
@@ -998,6 +1015,90 @@ the ``clk`` reset synchronizer, which also drives every synchronous reset of
 the domain through the ``scan_mode`` bypass. The path from that flop to the
 ports is an ordinary register-to-output path under the 560 ps budget, and
 synthesis estimates 76 ps of slack on it.
+
+Hold repair
+-----------
+
+Hold is repaired three times, each time only at the ends under the margin,
+with the kit's RVT delay cells (HB1 to HB4). The RVT cells give about a
+quarter more delay than the LVT ones for the same area, and the port inputs,
+whose minimum outside delay is 0 from the mean clock arrival, need 35 to 50 ps
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Step
+     - Parasitics
+     - Work
+   * - after the clock tree
+     - placement estimates
+     - puts in nearly all of the delay, at both corners
+   * - at the global route
+     - global-route estimates
+     - mends what the setup repair there breaks; the setup repair changes
+       only cells of failing paths
+   * - after routing
+     - extraction
+     - takes the delay cells off every chain that does not start at an input
+       port and whose ends all keep more than the margin, puts cells back in
+       front of the ends that then fall under it, with estimates for the nets
+       that the removal joined, and mends the rest in up to three rounds
+
+The repair after routing reads the constraints again, so that the port
+budgets count from the mean clock arrival of the routed layout, as sign-off
+does. The register nearest the mean after the clock tree ends a few ps away
+from the routed mean, which changes every port input's hold slack by as much.
+
+The margin is 5 ps at every step. It covers the difference between the
+flow's extraction and sign-off's, and the estimates before routing need no
+more, since they are centred on the extraction. The figures below compare
+the hold slack at the fast corner of release 1.0's main layout, over the ends
+within 20 ps of failing (a positive difference means that the first reads
+more slack than the second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 10 10 16
+
+   * - First against second
+     - Ends
+     - Mean
+     - 95%
+     - 99%
+     - Most
+     - Unit
+   * - placement estimate against the flow's extraction
+     - 8,258
+     - +0.0
+     - +2.0
+     - +6.5
+     - +24.2
+     - ps
+   * - global-route estimate against the flow's extraction
+     - 8,258
+     - +0.0
+     - +2.7
+     - +9.0
+     - +21.2
+     - ps
+   * - the flow's extraction against sign-off's
+     - 8,683
+     - +0.4
+     - +1.3
+     - +2.3
+     - +4.8
+     - ps
+
+The largest difference between the two extractions, 4.8 ps, rounded up,
+gives the margin. The estimates' long tails stand at the port inputs, whose
+wires from the pins are long, and at the macro inputs. They are left to the
+repair after routing, which times the extraction.
+
+Each outline may carry at most 3,300 hold buffers in its final database, at
+most 1,200 of them on scan links and at most 20 on macro inputs.
+``make hold-classes`` counts them by class and fails above these bounds.
 
 
 Verification
