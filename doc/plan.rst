@@ -1037,8 +1037,9 @@ each.
      - puts in nearly all of the delay, at both corners
    * - at the global route
      - global-route estimates
-     - mends what the setup repair there breaks; the setup repair changes
-       only cells of failing paths
+     - mends the ends that the global route's estimate or its setup repair
+       puts under the margin; that setup repair changes only cells of failing
+       paths
    * - after routing
      - extraction
      - takes the delay cells off every chain that does not start at an input
@@ -1060,36 +1061,32 @@ more slack than the second).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 10 10 10 10 16
+   :widths: 40 12 12 12 12 12
 
-   * - First against second
+   * - First against second (ps)
      - Ends
      - Mean
      - 95%
      - 99%
      - Most
-     - Unit
    * - placement estimate against the flow's extraction
      - 8,258
      - +0.0
      - +2.0
      - +6.5
      - +24.2
-     - ps
    * - global-route estimate against the flow's extraction
      - 8,258
      - +0.0
      - +2.7
      - +9.0
      - +21.2
-     - ps
    * - the flow's extraction against sign-off's
      - 8,683
      - +0.4
      - +1.3
      - +2.3
      - +4.8
-     - ps
 
 The largest difference between the two extractions, 4.8 ps, rounded up,
 gives the margin. The estimates' long tails stand at the port inputs, whose
