@@ -60,3 +60,5 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 013,d9f65a1,short,global_route,17.9,0.0,5.1,,,10490.8,57.86,hold padded only under the margin; chains ordered by clock leaf; RVT delay cells
 013,d9f65a1,short,final,28.8,0.0,5.0,,0,10479.7,57.82,ECO took off 575 hold buffers and put back 369 cells; 36 more in two rounds
 013,d9f65a1,short,signoff,44.9,,1.0,,0,10479.7,57.82,SIGNOFF PASS; 1396 hold buffers (release 1.0: 5496); 89.34 mW
+014,9334282,main,signoff,42.6,,0.4,,0,10462.8,53.93,release run from a clean clone; SIGNOFF PASS with --release
+014,9334282,short,signoff,44.9,,1.0,,0,10479.7,57.82,release run from a clean clone; SIGNOFF PASS with --release
