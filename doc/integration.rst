@@ -11,9 +11,11 @@ and the short outline ``lpddr6_mc_short``, which is lower at the north edge.
 The register map and the protocol at every port are specified in *lpddr6_mc
 interface*, and the structure of the block in *lpddr6_mc plan*.
 
-This document describes release 1.1, whose layouts were built in run 013,
-in which both outlines passed the whole sign-off. Each table names the run
-that made it. The outline, pins, macros, blockages, straps and bump sites did
+This document describes release 1.1, commit 9334282. Its layouts were built
+in run 013, in which both outlines passed the whole sign-off, and the release
+run (run 014) rebuilt them from a clean clone of the release commit, gave the
+same final netlists and the same figures, and passed the sign-off under its
+release bars. Each table names the run that made it. The outline, pins, macros, blockages, straps and bump sites did
 not change from release 1.0, so their tables still name run 011. Release 1.1
 changed the hold repair, the order of the scan chains and the clocking of the
 macros, and with them the clock arrival, the timing models and the power.
