@@ -198,28 +198,26 @@ def plant(fault, layout, settings, reference, sizes, classes, lef_pins):
         if reference is None:
             sys.exit("check_floorplan: moved-south-pin needs --reference")
         layout["pins"]["dfi0_wrdata[0]"]["x"] += 480
-    elif fault == "broken-chain":
-        net = next((name for name, members in layout["nets"].items() if ("PIN", "scan_in[0]") in members), None)
-        if net is None:
-            sys.exit("check_floorplan: broken-chain needs stitched scan chains")
-        layout["nets"][net] = [member for member in layout["nets"][net] if member[1] != "SI"]
-    elif fault in ("mixed-clock-chain", "joined-chains", "chain-ends-on-synchronizer"):
+    elif fault in ("broken-chain", "mixed-clock-chain", "joined-chains", "chain-ends-on-synchronizer"):
         chains, netlist = trace_chains(layout, lef_pins)
         if len(chains) < SCAN_CHAINS or not all(chain["end"] for chain in chains):
             sys.exit(f"check_floorplan: {fault} needs stitched scan chains")
         nets = layout["nets"]
-        if fault == "mixed-clock-chain":
+        if fault == "broken-chain":
+            # Take the scan input of chain 0's first flop off its link
+            first = chains[0]["flops"][0]
+            nets[netlist.net_of[(first, "SI")]].remove((first, "SI"))
+        elif fault == "mixed-clock-chain":
             # Clock one flop of chain 0 from the reg_clk port
             flop = chains[0]["flops"][len(chains[0]["flops"]) // 2]
             clock_net = netlist.net_of[(flop, "CLK")]
             nets[clock_net].remove((flop, "CLK"))
             nets[netlist.net_of[("PIN", "reg_clk")]].append((flop, "CLK"))
         elif fault == "joined-chains":
-            # Run chain 0 on into chain 1, leaving scan_out[0] undriven
+            # Run chain 0 on into chain 1
             last_net = netlist.output_net(chains[0]["flops"][-1])
             first = chains[1]["flops"][0]
             nets[netlist.net_of[(first, "SI")]].remove((first, "SI"))
-            nets[last_net] = [member for member in nets[last_net] if member != ("PIN", "scan_out[0]")]
             nets[last_net].append((first, "SI"))
         else:
             # Take scan_out[15] from the first stage of a synchronizer
@@ -325,38 +323,23 @@ class Netlist:
 
 
 def trace_chains(layout, lef_pins):
-    """Follow each scan_in port through buffers and scan flops to a scan_out port."""
+    """Follow each scan_out port back through buffers and scan flops to a scan_in port.
+
+    A chain's links also feed logic and the port buffers, so a walk forward from scan_in meets nets with
+    several buffers on them. Each net has one driver, so the walk runs back."""
     netlist = Netlist(layout, lef_pins)
     chains = []
     for port in sorted(layout["pins"], key=natural_key):
         if not port.startswith("scan_in["):
             continue
-        net = netlist.net_of.get(("PIN", port))
+        end = port.replace("scan_in", "scan_out")
         flops = []
-        end = None
-        forks = []
-        visited = set()
-        while net is not None and net not in visited:
-            visited.add(net)
-            members = layout["nets"][net]
-            outputs = [pin for owner, pin in members if owner == "PIN" and pin.startswith("scan_out[")]
-            scan_inputs = [owner for owner, pin in members if pin == "SI" and owner in netlist.components]
-            buffers = [owner for owner, pin in members if owner in netlist.components and netlist.is_buffer(owner)
-                       and netlist.direction(owner, pin) == "INPUT"]
-            if len(scan_inputs) + len(outputs) > 1:
-                forks.append(net)
-            if scan_inputs:
-                flops.append(scan_inputs[0])
-                net = netlist.output_net(scan_inputs[0])
-            elif outputs:
-                end = outputs[0]
-                break
-            elif len(buffers) == 1:
-                net = netlist.output_net(buffers[0])
-            else:
-                break
-        chains.append({"port": port, "end": end, "flops": flops, "forks": forks,
-                       "clocks": sorted({str(netlist.clock_root(flop)) for flop in flops})})
+        driver = netlist.source(netlist.net_of.get(("PIN", end)))
+        while driver and driver[0] != "PIN" and driver[1] == "QN" and driver[0] not in flops:
+            flops.append(driver[0])
+            driver = netlist.source(netlist.net_of.get((driver[0], "SI")))
+        chains.append({"port": port, "end": end if driver == ("PIN", port) else None, "start": driver,
+                       "flops": flops[::-1], "clocks": sorted({str(netlist.clock_root(flop)) for flop in flops})})
     return chains, netlist
 
 
@@ -396,13 +379,11 @@ def check_scan(layout, lef_pins, results):
     for index, chain in enumerate(chains):
         wanted = CHAIN_CLOCKS[index] if index < len(CHAIN_CLOCKS) else None
         if chain["end"] is None:
-            problems.append(f"chain from {chain['port']} reaches no scan output after {len(chain['flops'])} flops")
-        elif chain["end"] != chain["port"].replace("scan_in", "scan_out"):
-            problems.append(f"chain from {chain['port']} ends at {chain['end']}")
+            scan_out = chain["port"].replace("scan_in", "scan_out")
+            problems.append(f"chain of {scan_out} runs back through {len(chain['flops'])} flops to "
+                            f"{'/'.join(chain['start']) if chain['start'] else 'nothing'}, not {chain['port']}")
         if chain["clocks"] != [wanted]:
             problems.append(f"chain from {chain['port']} has clocks {chain['clocks']}, wanted {wanted}")
-        for net in chain["forks"]:
-            problems.append(f"chain from {chain['port']} forks at net {net}")
 
     # Every scan flop in exactly one chain, and no plain flop left out
     placed = [flop for chain in complete for flop in chain["flops"]]

@@ -10,7 +10,7 @@ include tools/checks.mk
 
 .PHONY: checks checks-bad check-scan check-reset check-vt check-figures \
 	check-scan-bad check-reset-bad check-vt-bad check-figures-bad \
-	checks-final check-scan-final check-scan-final-bad check-vt-final
+	checks-final check-scan-final check-scan-final-bad check-vt-final check-floorplan-final spare-cells port-cells
 
 checks: check-scan check-reset check-vt check-figures
 checks-bad: check-scan-bad check-reset-bad check-vt-bad check-figures-bad
@@ -53,13 +53,13 @@ check-scan: $(CHECKS_DIR)/scan/simulation.log
 check-scan-bad: $(CHECKS_DIR)/scan_bad/simulation.log
 	$(call expect_failure,python3 scripts/scan_shift.py judge --out $(CHECKS_DIR)/scan_bad,never reaches scan_out)
 
-# Scan shift and SLVT share of the delivered netlist and DEF of the outline in hand, each outline in a folder
-# of its own. The final DEF is read but never named as a prerequisite, because its rule would restart the
-# layout. Run the layout first where these files are missing.
+# Scan shift, SLVT share, chains, spare cells and port cells of the delivered netlist and DEF of the outline in hand,
+# each outline in a folder of its own. The final DEF is read but never named as a prerequisite, because its
+# rule would restart the layout. Run the layout first where these files are missing.
 FINAL_CHECKS_DIR := $(CHECKS_DIR)/final/$(OUTLINE)
 FINAL_NETLIST := $(LAYOUT_RESULTS)/6_final.v
 
-checks-final: check-scan-final check-vt-final
+checks-final: check-scan-final check-vt-final check-floorplan-final spare-cells port-cells
 
 $(FINAL_CHECKS_DIR)/scan_cells.v: $(FINAL_NETLIST) scripts/liberty_models.py
 	python3 scripts/liberty_models.py --netlist $< $(CHECK_CELL_ARGUMENTS) -o $@
@@ -110,6 +110,21 @@ check-vt-final:
 check-vt-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,python3 scripts/vt_share.py tests/cases/vt_slvt_over_limit.def,over the limit)
+
+# Floorplan and scan chains of the final DEF, whose chains the clock tree's order changed
+check-floorplan-final:
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --outline $(OUTLINE) | tee $(FINAL_CHECKS_DIR)/floorplan.log
+
+# Spare cell groups and the cells next to the ports in the final DEF
+spare-cells:
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	python3 scripts/spare_cells.py $(FINAL_DEF) --mix flow/spare_cells.tsv --table $(FINAL_CHECKS_DIR)/spare_cells.csv \
+		| tee $(FINAL_CHECKS_DIR)/spare_cells.log
+
+port-cells:
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	python3 scripts/port_cells.py $(FINAL_DEF) | tee $(FINAL_CHECKS_DIR)/port_cells.log
 
 # Latency and throughput figures of the bench runs
 FIGURE_LOGS ?= build/signoff/bench/bench
