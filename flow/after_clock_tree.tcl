@@ -126,29 +126,45 @@ dict for {name iterms} $macro_pins {
         $distance [get_full_name $buffer]]
 }
 
-# Try the next four taps of each macro whose inputs keep under 15 ps of hold slack and over 60 ps of setup
-# slack, worst first, and keep the tap that gives it the most hold slack while every other macro keeps 15 ps or
-# what it had, and its own setup keeps 25 ps. The estimates of sharing and of the wire are rough, so each try
-# is timed.
+# Try other taps for the macro with the least hold slack under 15 ps and over 60 ps of setup slack, one macro
+# at a time. Keep the tap that cuts the macros' summed shortfall from 15 ps of hold slack the most, by more
+# than 1 ps, without lowering the least hold slack of any macro, while the macro's own setup keeps 25 ps. Each
+# try is timed: a tap's load moves the registers around it, and one macro's move took up to 17 ps of hold slack
+# from another. A macro that loses slack to a move gets its own turn later.
+proc hold_shortfall {slacks} {
+    set shortfall 0.0
+    set least inf
+    dict for {name timing} $slacks {
+        set hold [lindex $timing 0]
+        set shortfall [expr {$shortfall + max(0.0, 15.0 - $hold)}]
+        set least [expr {min($least, $hold)}]
+    }
+    return [list $shortfall $least]
+}
 estimate_parasitics -placement
 set slacks [dict create]
 dict for {name iterms} $macro_pins {
     dict set slacks $name [macro_slacks $name]
 }
-set order {}
-dict for {name timing} $slacks {
-    lappend order [list [lindex $timing 0] $name]
-}
-foreach entry [lsort -real -index 0 $order] {
-    set name [lindex $entry 1]
-    lassign [dict get $slacks $name] hold setup
-    if {$hold >= 15.0 || $setup <= 60.0} {
-        continue
+set turns {}
+while {1} {
+    set name ""
+    set worst 15.0
+    dict for {candidate timing} $slacks {
+        lassign $timing hold setup
+        if {$candidate ni $turns && $hold < $worst && $setup > 60.0} {
+            set name $candidate
+            set worst $hold
+        }
     }
+    if {$name eq ""} {
+        break
+    }
+    lappend turns $name
     set input [[dict get $macro_buffers $name] findITerm A]
     set current [$input getNet]
     lassign [dict get $macro_places $name] x y
-    set best [list $current $hold $slacks]
+    set best [list $current {*}[hold_shortfall $slacks] $slacks]
     set tried 0
     foreach tap [ranked_taps $candidates $x $y $aim $earliest] {
         lassign $tap cost net latency distance
@@ -160,26 +176,24 @@ foreach entry [lsort -real -index 0 $order] {
         $input connect $net
         estimate_parasitics -placement
         set trial [dict create]
-        set fits 1
         dict for {other timing} $slacks {
             dict set trial $other [macro_slacks $other]
-            if {$other ne $name && [lindex [dict get $trial $other] 0] < min(15.0, [lindex $timing 0])} {
-                set fits 0
-            }
         }
         lassign [dict get $trial $name] trial_hold trial_setup
-        puts [format "clock: %s tried on %s (%.1f ps at fast), %.1f um away: hold %.1f ps, setup %.1f ps" $name \
-            [$net getName] $latency $distance $trial_hold $trial_setup]
-        if {$fits && $trial_setup >= 25.0 && $trial_hold > [lindex $best 1] + 1.0} {
-            set best [list $net $trial_hold $trial]
+        lassign [hold_shortfall $trial] shortfall least
+        puts [format "clock: %s tried on %s (%.1f ps at fast), %.1f um away: hold %.1f ps, setup %.1f ps, shortfall %.1f ps, least %.1f ps" \
+            $name [$net getName] $latency $distance $trial_hold $trial_setup $shortfall $least]
+        if {$trial_setup >= 25.0 && $shortfall < [lindex $best 1] - 1.0 && $least >= [lindex $best 2]} {
+            set best [list $net $shortfall $least $trial]
         }
     }
     $input disconnect
     $input connect [lindex $best 0]
-    set slacks [lindex $best 2]
+    set slacks [lindex $best 3]
     set index [lsearch -exact $::macro_taps $current]
     set ::macro_taps [lreplace $::macro_taps $index $index [lindex $best 0]]
-    puts [format "clock: %s stays on %s" $name [[lindex $best 0] getName]]
+    puts [format "clock: %s stays on %s, shortfall %.1f ps, least %.1f ps" $name [[lindex $best 0] getName] \
+        [lindex $best 1] [lindex $best 2]]
 }
 
 # Report each macro's clock arrival and the worst hold and setup slack from the registers into it
@@ -225,8 +239,10 @@ write_db $::env(RESULTS_DIR)/4_cts_unrepaired.odb
 # Repair setup at the slow corner
 repair_timing_helper -setup
 
-# Repair hold at both corners
+# Repair hold at both corners, then bring back beside their pins the port cells that the repairs added or moved
 repair_timing_helper -hold
+source [file join [file dirname [info script]] port_cells.tcl]
+place_port_cells 20 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
             error "hold: [$inst getName] ([$master getName]) is not a buffer"
         }
         lappend buffers $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        continue
     } elseif {[string match HB* [$master getName]]} {
         incr delay_cells
     }
@@ -176,6 +178,23 @@ foreach root $roots {
         }
     }
 }
+
+# Count the scan-link buffers in front of spare flops, which the scan class holds with the others
+set spare_buffers [dict create]
+foreach inst $buffers {
+    set name [$inst getName]
+    foreach term $ends($name) {
+        if {[string match *dbBTerm* $term] || ![string match spare_* [[$term getInst] getName]]} {
+            continue
+        }
+        for {set current $inst} {$current ne ""} {} {
+            dict set spare_buffers [$current getName] 1
+            set driver [[input_net $current] getFirstOutput]
+            set current [expr {$driver ne "NULL" && [info exists is_hold([[$driver getInst] getName])] ? [$driver getInst] : ""}]
+        }
+    }
+}
+puts "hold: [dict size $spare_buffers] hold buffers stand on the scan links into spare flops"
 
 # Tabulate count, area and cell type by class
 proc master_area {master} {

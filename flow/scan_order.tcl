@@ -1,49 +1,7 @@
 # Scan chain order by clock leaf
 
 set block [ord::get_db_block]
-
-# Return the only input of a buffer or inverter, or nothing for any other cell
-proc order_buffer_input {inst} {
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-        return ""
-    }
-    set inputs {}
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        if {[$iterm isOutputSignal]} {
-            incr outputs
-        } elseif {[$iterm isInputSignal]} {
-            lappend inputs $iterm
-        }
-    }
-    return [expr {[llength $inputs] == 1 && $outputs == 1 ? [lindex $inputs 0] : ""}]
-}
-
-# List the input pins that a net reaches through buffers and inverters
-proc order_sinks {net} {
-    set sinks {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set input [order_buffer_input [$iterm getInst]]
-            if {$input eq ""} {
-                lappend sinks $iterm
-            } else {
-                lappend pending [[[$iterm getInst] getFirstOutput] getNet]
-            }
-        }
-    }
-    return $sinks
-}
+source [file join [file dirname [info script]] scan_walk.tcl]
 
 # Remove the buffers that drive nothing any more, back to the net that feeds them
 proc order_remove_dangling {net} {
@@ -52,7 +10,7 @@ proc order_remove_dangling {net} {
         if {$driver eq "NULL"} {
             return
         }
-        set input [order_buffer_input [$driver getInst]]
+        set input [buffer_input [$driver getInst]]
         if {$input eq ""} {
             return
         }
@@ -67,15 +25,10 @@ proc order_remove_dangling {net} {
 proc order_port_net {block name} {
     set net [[$block findBTerm $name] getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [order_buffer_input [[lindex $loads 0] getInst]] ne ""} {
+    if {[llength $loads] == 1 && [buffer_input [[lindex $loads 0] getInst]] ne ""} {
         set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
     }
     return $net
-}
-
-proc order_centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Order items of {x y payload} as a U: east along the lower half, west along the upper half
@@ -95,7 +48,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     set chain {}
     while {1} {
         set next {}
-        foreach sink [order_sinks $net] {
+        foreach sink [lindex [sinks_through_buffers $net] 0] {
             if {[[$sink getMTerm] getName] eq "SI"} {
                 lappend next [$sink getInst]
             }
@@ -124,7 +77,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
             break
         }
         foreach iterm [$current getITerms] {
-            if {[$iterm isInputSignal] && [order_buffer_input [$iterm getInst]] ne ""} {
+            if {[$iterm isInputSignal] && [buffer_input [$iterm getInst]] ne ""} {
                 lappend pending [[[$iterm getInst] getFirstOutput] getNet]
             }
         }
@@ -136,7 +89,8 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
 }
 
 # Keep a flop with the next one in its chain when its output reaches nothing else, as a synchronizer's first
-# stage does, so that no such flop is parted from its follower or ends a chain
+# stage does, so that no such flop is parted from its follower or ends a chain. A spare flop's output also
+# reaches only the next scan input, but it is no synchronizer and is ordered by its own clock leaf.
 set moved 0
 set crossings_before 0
 set crossings_after 0
@@ -149,9 +103,9 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         lappend unit $inst
         set follower [lindex $chain [expr {$position + 1}]]
         set glued 0
-        if {$follower ne ""} {
+        if {$follower ne "" && ![string match spare_* [$inst getName]]} {
             set glued 1
-            foreach sink [order_sinks [[$inst findITerm QN] getNet]] {
+            foreach sink [lindex [sinks_through_buffers [[$inst findITerm QN] getNet]] 0] {
                 if {[$sink getInst] ne $follower} {
                     set glued 0
                 }
@@ -184,7 +138,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         set xs {}
         set ys {}
         foreach unit $members {
-            lassign [order_centre [lindex $unit 0]] x y
+            lassign [centre [lindex $unit 0]] x y
             lappend xs $x
             lappend ys $y
         }
@@ -198,7 +152,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     for {set position 0} {$position < [llength $ordered]} {incr position} {
         set members {}
         foreach unit [lindex $ordered $position 2] {
-            lassign [order_centre [lindex $unit 0]] x y
+            lassign [centre [lindex $unit 0]] x y
             lappend members [list $x $y $unit]
         }
         if {$position < $half} {
@@ -227,7 +181,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     set out_port [$block findBTerm "scan_out\[$index\]"]
     set out_net [$out_port getNet]
     set out_driver [$out_net getFirstOutput]
-    set out_input [expr {$out_driver eq "NULL" ? "" : [order_buffer_input [$out_driver getInst]]}]
+    set out_input [expr {$out_driver eq "NULL" ? "" : [buffer_input [$out_driver getInst]]}]
     set out_pin [expr {$out_input eq "" ? $out_port : $out_input}]
     set old_nets {}
     foreach inst $chain {

@@ -2,31 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-
-# Return the only input of a buffer or inverter, or nothing for any other cell
-proc buffer_input {inst} {
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-        return ""
-    }
-    set inputs {}
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type ne "SIGNAL" && $type ne "CLOCK"} {
-            continue
-        }
-        if {[$iterm isOutputSignal]} {
-            incr outputs
-        } elseif {[$iterm isInputSignal]} {
-            lappend inputs $iterm
-        }
-    }
-    if {[llength $inputs] == 1 && $outputs == 1} {
-        return [lindex $inputs 0]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] scan_walk.tcl]
 
 # Trace a clock pin back through buffers and clock gates to its port
 proc clock_root {net} {
@@ -94,40 +70,6 @@ proc source_port {net} {
         set net [$input getNet]
     }
     return ""
-}
-
-# List the pins that a net reaches through buffers and inverters, and the buffers on the way
-proc sinks_through_buffers {net} {
-    set sinks {}
-    set buffers {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set input [buffer_input $inst]
-            if {$input eq ""} {
-                lappend sinks $iterm
-                continue
-            }
-            lappend buffers $inst
-            set output [$inst getFirstOutput]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
-    return [list $sinks $buffers]
-}
-
-# Return the centre of an instance in database units
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Find the scan flops and their clock domains
@@ -227,8 +169,9 @@ foreach band $bands {
 }
 lappend chains [band_order $units(reg_clk)]
 
-# Find the net that a scan input port drives, past its port buffer
-proc scan_input_net {block name} {
+# Find the net that a scan input port drives, past its port buffer. A port that placement found unconnected
+# has no buffer and gets one, so that the chain's first link does not load the port's own wire.
+proc scan_input_net {block name index} {
     set port [$block findBTerm $name]
     set net [$port getNet]
     if {$net eq "NULL"} {
@@ -237,13 +180,24 @@ proc scan_input_net {block name} {
     }
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [buffer_input [[lindex $loads 0] getInst]] ne ""} {
-        set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+        return [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
     }
-    return $net
+    if {[llength $loads] > 0} {
+        error "scan: $name already drives [llength $loads] pins"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+    [buffer_input $buffer] connect $net
+    set output [odb::dbNet_create $block "scan_in_buffer_${index}_out"]
+    [$buffer getFirstOutput] connect $output
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $output
 }
 
-# Drive a scan output port from a chain's last flop, in place of its tie cell. A port buffer is kept.
-proc drive_scan_output {block name net} {
+# Drive a scan output port from a chain's last flop, in place of its tie cell. A port buffer is kept, and a port
+# without one gets one, so that the port's wire does not load the chain's last link.
+proc drive_scan_output {block name net index} {
     set port [$block findBTerm $name]
     set port_net [$port getNet]
     set driver [$port_net getFirstOutput]
@@ -260,9 +214,19 @@ proc drive_scan_output {block name net} {
         if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
             error "scan: $name is driven neither by a tie cell nor by a buffer"
         }
-        set tie_net $port_net
-        $port disconnect
-        $port connect $net
+        if {[llength [$port_net getITerms]] != 1} {
+            error "scan: the tie cell of $name drives other pins too"
+        }
+        set tie [$driver getInst]
+        $driver disconnect
+        odb::dbInst_destroy $tie
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+        [$buffer getFirstOutput] connect $port_net
+        [buffer_input $buffer] connect $net
+        set box [$port getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        return
     }
 
     # Remove the tie cell once nothing reads it
@@ -276,7 +240,7 @@ proc drive_scan_output {block name net} {
 # Stitch each chain: QN of one flop to SI of the next. Every SDFH stage inverts the shifted data.
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
-    set net [scan_input_net $block "scan_in\[$index\]"]
+    set net [scan_input_net $block "scan_in\[$index\]" $index]
     set links 0
     foreach inst $chain {
         [$inst findITerm SI] connect $net
@@ -288,7 +252,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         }
         incr links
     }
-    drive_scan_output $block "scan_out\[$index\]" $net
+    drive_scan_output $block "scan_out\[$index\]" $net $index
     lassign [centre [lindex $chain 0]] x0 y0
     lassign [centre [lindex $chain end]] x1 y1
     puts [format "scan: chain %2d on %-7s %4d flops, first at (%.1f, %.1f), last at (%.1f, %.1f) um" $index \
