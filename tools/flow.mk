@@ -24,7 +24,10 @@ ROUTE_INPUTS := flow/route.mk tools/before_global_route.tcl flow/after_global_ro
 	flow/before_detail_route.tcl flow/after_detail_route.tcl flow/after_fill.tcl
 FINISH_INPUTS := flow/finish.mk flow/before_final_report.tcl flow/after_final_report.tcl
 ECO_INPUTS := flow/eco.tcl flow/net_parasitics.tcl
-PLACE_INPUTS = $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(FINISH_INPUTS) $(VIEWS_INPUTS),$(sort $(wildcard flow/*)))
+# Reports on a finished layout, which no stage reads
+REPORT_INPUTS := flow/hold_classes.tcl
+PLACE_INPUTS = $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(FINISH_INPUTS) $(VIEWS_INPUTS) $(REPORT_INPUTS),\
+	$(sort $(wildcard flow/*)))
 
 # Global and detailed routing run on more threads than the other stages
 ROUTE_THREADS := 8

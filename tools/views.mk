@@ -9,7 +9,7 @@ VIEWS_INPUTS := flow/write_abstract.tcl flow/write_constraints.tcl flow/write_ti
 # because with both loaded the fast model takes the slow corner's delays.
 VIEWS_DIR := build/views/$(OUTLINE)
 VIEWS := lpddr6_mc.odb lpddr6_mc.def lpddr6_mc.gds lpddr6_mc.lef lpddr6_mc_slow.lib lpddr6_mc_fast.lib \
-	lpddr6_mc.v lpddr6_mc.spef lpddr6_mc_func.sdc lpddr6_mc_shift.sdc
+	lpddr6_mc.v lpddr6_mc.spef lpddr6_mc_func.sdc lpddr6_mc_shift.sdc lpddr6_mc_spare_cells.csv
 VIEWS_RUN = $(ORFS) run VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_WORK=$(CURDIR)/$(VIEWS_DIR)/work \
 	LOG_DIR=$(CURDIR)/$(VIEWS_DIR)/work
 
@@ -27,6 +27,8 @@ views: $(FINAL_GDS)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/lpddr6_mc.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/lpddr6_mc.v
 	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/lpddr6_mc.spef
+	python3 scripts/spare_cells.py $(FINAL_DEF) --mix flow/spare_cells.tsv --table $(VIEWS_DIR)/lpddr6_mc_spare_cells.csv \
+		> $(VIEWS_DIR)/work/spare_cells.log
 	@for view in $(VIEWS); do test -s $(VIEWS_DIR)/$$view || { echo "views: $$view was not written"; exit 1; }; done
 	@$(MAKE) --no-print-directory views-read OUTLINE=$(OUTLINE)
 
