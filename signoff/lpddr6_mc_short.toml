@@ -7,10 +7,11 @@ synth = "build/synth/lpddr6_mc.v"
 def = "build/layout/short/results/asap7/lpddr6_mc/base/6_final.def"
 gds = "build/layout/short/results/asap7/lpddr6_mc/base/6_final.gds"
 
-# power on the sustained workload below release 1.0's
+# power on the sustained workload at most 1% above release 1.1's (88.95 mW main, 89.34 mW short), since the
+# spare flops load the clock tree
 [[goal]]
 figure = "power_mw"
-max = 89.5
+max = 90.23
 
 # Feed points of the supply mesh for static IR analysis
 [power]
