@@ -22,8 +22,8 @@ CTS_INPUTS := flow/cts.mk flow/before_clock_tree.tcl flow/after_clock_tree.tcl f
 	flow/stage_report.tcl scripts/clock_report.tcl tools/hold_repair.tcl
 ROUTE_INPUTS := flow/route.mk tools/before_global_route.tcl flow/after_global_route.tcl \
 	flow/before_detail_route.tcl flow/after_detail_route.tcl flow/after_fill.tcl
-FINISH_INPUTS := flow/finish.mk flow/before_final_report.tcl flow/after_final_report.tcl
-ECO_INPUTS := flow/eco.tcl flow/net_parasitics.tcl
+FINISH_INPUTS := flow/finish.mk flow/before_final_report.tcl flow/after_final_report.tcl flow/signoff_eco.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_steps.tcl flow/net_parasitics.tcl
 # Reports on a finished layout, which no stage reads
 REPORT_INPUTS := flow/hold_classes.tcl
 PLACE_INPUTS = $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(FINISH_INPUTS) $(VIEWS_INPUTS) $(REPORT_INPUTS),\
@@ -134,9 +134,24 @@ $(FINAL_DEF): $(ROUTED_DB) $(LAYOUT_DIR)/finish.sha256
 	@echo "layout: final report of the $(OUTLINE) outline"
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# Stream the GDS, merged with the cell layouts
+# Stream the GDS, merged with the cell layouts. Then let sign-off extract the final DEF, mend the hold ends
+# that its parasitics put under the margin on the routed database, and finish the layout again where the
+# step changed it.
+SIGNOFF_EXTRACTION := $(LAYOUT_DIR)/signoff_extraction
+
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
+	@echo "layout: sign-off extraction of the $(OUTLINE) outline, log in $(SIGNOFF_EXTRACTION).log"
+	signoff run $(CONFIG) --only parasitics --out $(SIGNOFF_EXTRACTION) > $(SIGNOFF_EXTRACTION).log 2>&1 || \
+		{ tail -20 $(SIGNOFF_EXTRACTION).log; exit 1; }
+	rm -f $(LAYOUT_RESULTS)/5_5_signoff_eco.odb $(LAYOUT_RESULTS)/5_5_signoff_eco.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/signoff_eco.tcl RUN_LOG_NAME_STEM=5_5_signoff_eco \
+		SIGNOFF_PARASITICS=$(CURDIR)/$(SIGNOFF_EXTRACTION)/parasitics
+	if [ -f $(LAYOUT_RESULTS)/5_5_signoff_eco.odb ]; then \
+		cp $(LAYOUT_RESULTS)/5_5_signoff_eco.sdc $(LAYOUT_RESULTS)/5_route.sdc; \
+		cp $(LAYOUT_RESULTS)/5_5_signoff_eco.odb $(ROUTED_DB); \
+		$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
+	fi
 
 # Each target checks the clock tree at its stage against the sign-off limits for port registers and slew
 CLOCK_LIMITS := --max-port-offset-ps 30 --max-slew-ps 60
