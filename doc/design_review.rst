@@ -13,7 +13,9 @@ synthesis, the four-state reset simulation and the tests of the RTL. S1 to S5
 come from a second reading of the plan after the first layout, and each was
 then run as a test on the RTL. H1 to H3 come from a reading of the signed-off
 databases as chip integration would read the hand-off, and H4 to H7 from the
-study of release 1.0's hold repair in run 013.
+study of release 1.0's hold repair in run 013. R16 to R18 come from a reading
+of the spare cell plan for release 1.2 against the flow's scan and hold
+scripts, and H8 from the layouts of run 015.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +505,51 @@ study of release 1.0's hold repair in run 013.
        and a macro left under 15 ps of hold slack tries its next four taps,
        each timed.
      - ``make hold-classes``, macro inputs; run 013
+   * - R16
+     - A spare scan flop with every input tied has its scan enable off the
+       ``scan_en`` tree. Tied low, it loads its tied data input in shift and
+       breaks its chain, so the scan shift fails. Tied either way, the
+       floorplan check fails on a scan flop whose enable is off the tree. The
+       plan's rule that a spare connects to nothing but ties, its clock and
+       its scan neighbours also forbade the right connection.
+     - serious
+     - Only the data input is tied. The scan enable is on the ``scan_en``
+       tree and the scan input and output are links of the chain of its
+       leaf, with hold buffers allowed. The spares exist before the chains
+       are stitched, and the connection bound names these pins.
+     - ``make check-floorplan`` and the scan shift check on both final
+       netlists, with every spare flop in a chain (``make spare-cells``,
+       bound ``chains``); runs 015 and 016
+   * - R17
+     - A metal-only change that feeds a spare flop from a port input (0 ps
+       minimum outside delay, 35 to 50 ps of hold delay needed) or from a
+       gated leaf (a link between leaves) fails hold at the fast corner, and
+       a frozen base layer allows no new delay cell. The planned mix had
+       none.
+     - serious
+     - Every group holds two ``HB4xp67`` and one ``HB2xp67`` of the RVT kind
+       that the hold repair uses, sized from run 013's figures.
+     - The plan's derivation of the delay cells (section on spare cells);
+       the spare cell table of each outline's hand-off views, with the delay
+       cells in every group, and ``make spare-cells`` (bound ``mix``)
+   * - R18
+     - The chain order keeps a flop whose output reaches only the next scan
+       input together with its follower, which is the rule for a
+       synchronizer's first stage. Every spare flop matches it, which adds
+       about one link between leaves for each spare.
+     - minor
+     - The rule leaves out the spare flops, which are ordered by their own
+       clock leaf.
+     - Chain order of the spare flops in runs 015 and 016
+   * - H8
+     - With the spare cells and port cells in place, the main outline's tree
+       clocked return buffer 3 only 0.3 ps ahead of the registers. Each of
+       its four tries took another return buffer under 15 ps, so the rule
+       of H7 kept the first tap, and the repairs put 34 hold buffers on its
+       inputs, over the bound of 20.
+     - minor
+     - Macros take their turns worst first, and a try is kept where it cuts
+       the summed shortfall from 15 ps of hold slack without lowering the
+       least slack over all macros. A macro that loses slack to a move gets
+       a turn of its own.
+     - ``make hold-classes``, macro inputs; run 015

@@ -575,18 +575,19 @@ about 6,600 to 2,000.
      - Flops
    * - 0 to 14
      - ``clk``
-     - 770 or 771 each
+     - 774 or 775 each
    * - 15
      - ``reg_clk``
-     - 80
+     - 82
 
-That is 11,643 scan flops, every flop of the block. The 8 flops of the four
+That is 11,705 scan flops, the 11,643 flops of the block and the 62 spare
+flops described under `Spare cells`_. The 8 flops of the four
 reset synchronizers have no clear, so they are swapped and stitched like the
 others, and ``scan_mode`` bypasses them (the reset is then taken straight from
 the pin). The two flops of every synchronizer, reset synchronizers included,
 stand next to each other in their chain, so no chain ends on the first stage
 of a synchronizer. ``scan_en`` reaches the scan flops through a buffer tree.
-A load of the longest chain takes 771 cycles, or 7.7 us at 100 MHz.
+A load of the longest chain takes 775 cycles, or 7.75 us at 100 MHz.
 
 The flow's constraints leave ``scan_en`` and ``scan_mode`` free, so that
 placement and repair see the shift paths behind the clock gates and repair
@@ -728,6 +729,23 @@ of both subchannels centred on the die, and the read lanes. The west pins
 are centred on the macro band, from 20.65 to 41.77 um above the die's south
 edge, well below the short outline's core top at 70.47 um.
 
+The cell that each input port drives, and the cell that drives each output
+port, stands within 20 um of its pin (along x plus along y). A port buffer
+joins a fixed pin to its logic by two wires whose summed length is the same
+wherever the buffer stands between them, so global placement left release
+1.1's buffers wherever density and timing pushed them, up to 124 um from
+their pins. The port wire then carried much of a port input's hold delay,
+and its estimate decided the repair. After global placement each port cell
+is therefore moved to the row beside its pin, and detailed placement
+legalizes it there. The scan ports, which placement finds unconnected, get a
+buffer at their pins when the chains are stitched. Most hold delay cells of a
+port input then stand between its buffer and its logic. Where a repair puts
+one on the port's own net (67 inputs of the main outline in run 015), it
+stands between the pin and the buffer, near both, and any port cell that a
+repair leaves more than 20 um away is moved back before the next
+legalization. ``make port-cells`` gives the farthest port cell of each
+edge on the final DEF and fails above 20 um.
+
 Zones
 -----
 
@@ -847,14 +865,18 @@ of the register mean, 1 ps for every 5 um of wire, and 15 ps for every macro
 already on that net, because each long branch loads its tap (one leaf that fed
 four return buffers put them about 35 ps later than another leaf put the one
 macro that it fed). Taps more than
-70 um away or more than 90 ps ahead, on the trunk, are not used. A macro whose
-inputs then keep under 15 ps of hold slack from the registers, and whose
-inputs have more than 60 ps of setup slack, tries its next four taps, each
-timed, and keeps the one that gives it the most hold slack without taking
-another macro under 15 ps. In run 013 the routed macros are clocked 18 to 49 ps
-(main outline) and 20 to 32 ps (short) ahead of the register mean at the fast
-corner. The hold repair and its margin are described under the timing
-budgets.
+70 um away or more than 90 ps ahead, on the trunk, are not used. Then the
+macro with the least hold slack under 15 ps from the registers, and more than
+60 ps of setup slack, tries its next four taps, each timed, and the others
+follow in turn. A try is kept where it cuts the macros' summed shortfall from
+15 ps of hold slack by more than 1 ps, does not lower the least hold slack
+over all macros, and leaves the macro 25 ps of setup slack. A tap's load moves
+the registers around it, so one macro's move can take over 15 ps of hold slack
+from another (in run 015 a move of return buffer 3 took return buffer 1 from
+18.6 to 1.3 ps). A macro that loses slack to a move gets its own turn later.
+In run 015 the routed macros are clocked 11.8 to 37.3 ps (main outline) and
+21.6 to 48.1 ps (short) ahead of the register mean at the fast corner. The
+hold repair and its margin are described under the timing budgets.
 
 
 Power grid and IR drop
@@ -1019,7 +1041,7 @@ synthesis estimates 76 ps of slack on it.
 Hold repair
 -----------
 
-Hold is repaired three times, each time only at the ends under the margin,
+Hold is repaired four times, each time only at the ends under the margin,
 with the kit's RVT delay cells (HB1 to HB4). The RVT cells give about a
 quarter more delay than the LVT ones for the same area, and the port inputs,
 whose minimum outside delay is 0 from the mean clock arrival, need 35 to 50 ps
@@ -1046,6 +1068,10 @@ each.
        port and whose ends all keep more than the margin, puts cells back in
        front of the ends that then fall under it, with estimates for the nets
        that the removal joined, and mends the rest in up to three rounds
+   * - after the final DEF
+     - sign-off's extraction
+     - puts delay cells in front of the ends that sign-off's parasitics put
+       under 2 ps, and finishes the layout again where it changed it
 
 The repair after routing reads the constraints again, so that the port
 budgets count from the mean clock arrival of the routed layout, as sign-off
@@ -1089,13 +1115,172 @@ more slack than the second).
      - +4.8
 
 The largest difference between the two extractions, 4.8 ps, rounded up,
-gives the margin. The estimates' long tails stand at the port inputs, whose
+gives the margin. On run 015's main layout, with the spare cells in place,
+the same comparison over 8,627 ends gave a mean of +0.5 ps, +1.4 ps at 95%
+and +2.2 ps at 99%, but +10.7 ps at most. The seven ends over 5 ps all have
+their capture clock behind one clock gate (``u_return_gate``, whose root net
+sign-off gave 4 fF more than the flow) or on the read capture registers'
+leaves, and one scan link that the flow read at +7.0 ps failed sign-off by
+1.1 ps. A margin wide enough for such a tail would pad every end, so the
+last step times the layout on sign-off's own extraction of the final DEF
+instead. The router's timer reads the same hold slack as sign-off's from those
+parasitics, within 0.02 ps, and the step's margin of 2 ps covers the wires
+of the nets that it changes, which it can only estimate. The estimates' long tails stand at the port inputs, whose
 wires from the pins are long, and at the macro inputs. They are left to the
 repair after routing, which times the extraction.
 
 Each outline may carry at most 3,300 hold buffers in its final database, at
 most 1,200 of them on scan links and at most 20 on macro inputs.
 ``make hold-classes`` counts them by class and fails above these bounds.
+
+
+Spare cells
+===========
+
+The base layers carry groups of spare cells spread over the core, so that a
+functional fix of a few gates and a register or two can be made in the metal
+layers alone. A metal change can add no cell, so each group holds what a small
+fix needs, including the delay that a new path into a spare flop may need for
+hold.
+
+Mix
+---
+
+The mix follows the synthesized netlist's own cells. Its flops are
+``DFFHQNx1`` (11,554), swapped for ``SDFHx1`` after the floorplan, and its
+most used gates are ``AO32x1`` (11,125), ``INVx1`` (10,247), ``AND2x2``
+(3,463), ``XOR2x2`` (1,972), ``NOR2x1`` (1,036) and ``NAND2x1`` (738). Every
+group holds the cells below, 17 cells and 2.01 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 8 50
+
+   * - Role
+     - Master
+     - Count
+     - Why it is there
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - the design's scan flop, for a new register or a corrected one
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - complements, and the select of the multiplexer
+   * - nand, nor
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - any function of two inputs in either polarity, with the inverters
+   * - and
+     - ``AND2x2_ASAP7_75t_L``
+     - 1
+     - a gated enable in one cell, the netlist's most used two-input gate
+   * - xor
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - a compare or parity bit, which takes four NAND2 cells otherwise
+   * - mux
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 multiplexer with one inverter on its select (the kit has no
+       multiplexer cell)
+   * - driver
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - drives an ECO wire across the group's reach
+   * - delay_long
+     - ``HB4xp67_ASAP7_75t_R``
+     - 2
+     - hold delay for a new path into a spare flop, as below
+   * - delay_short
+     - ``HB2xp67_ASAP7_75t_R``
+     - 1
+     - hold delay, as below
+   * - tie_low, tie_high
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - hold the group's inputs, and give a fix either constant
+
+The delay cells are of the kind that the hold repair uses. A port input has
+no minimum outside delay from the mean clock arrival, and run 013 put 35 to
+50 ps of delay on each port input. A link between two leaves of the tree
+needed about one delay cell. At the fast corner, with a 10 ps input slew and
+0.72 fF of load, the kit's Liberty gives 37.8 ps for ``HB4xp67_ASAP7_75t_R``
+and 21.7 ps for ``HB2xp67_ASAP7_75t_R``. One HB4 and the HB2 give 59.5 ps,
+which covers a port input's 50 ps with the 5 ps hold margin, and the second
+HB4 covers a link between leaves in the same fix. Two HB4 cells in series
+give 75.6 ps where a fix needs more.
+
+One group, the one nearest the registers of ``reg_clk`` beside the register
+port on the west edge, also holds two ``SDFHx1`` flops on ``reg_clk``. A fix
+in the register port (a reset value, a status bit) needs a register of that
+domain, and a ``clk`` spare there would add a clock crossing. The port's 80
+registers stand within 40 um of the west edge, so one group near their centre
+serves them (group 10 in the main outline, group 00 in the short one).
+
+Connections
+-----------
+
+Each group's ``TIELOx1`` holds the data input of its flops and the input of
+its inverters, driver and delay cells, and its ``TIEHIx1`` holds every input
+of the two-input gates and the multiplexer. No spare input is tied straight
+to a rail, and every spare gate output is left open. The spare gates, the
+ties and the tie nets are ``dont_touch``, so no repair, resizing or
+threshold swap uses or changes them. The spare flops are not, because the
+tree builder must reach their clock pins. No repair resized them in the
+release's layouts, which ``make spare-cells`` checks by master.
+
+A spare flop needs no new clock wiring when it is taken into use. Its clock
+pin is put on the root net of ``clk`` (``reg_clk`` for the register group)
+before the tree is built, so the tree builder hangs it on a leaf that no clock
+gate controls, and the logic that it later holds is not gated by an unrelated
+enable. Each spare flop is a full member of scan: the spares are created
+after global placement and before the chains are stitched, so the stitching
+puts them into the chain of their location, with their scan enable on the
+``scan_en`` tree and their scan input and output on the chain. The order by
+clock leaf after the tree then moves them like any other flop. A spare flop's
+output reaches only the next scan input, as a synchronizer's first stage
+does, but the order does not keep it with its follower, since it is no
+synchronizer. The chain count and lengths stay as in the table under
+`Clock gating and scan`_.
+
+Spread
+------
+
+An ECO wire runs from the logic to a group and back, so a reach of 40 um from
+any cell to the nearest spare gives a wire of at most 80 um. With the flow's
+estimate for signal wires (32.3 ohm and 0.173 fF a um), 80 um is 2.6 kohm and
+14 fF. The group's ``BUFx4`` drives that at the slow corner in about 47 ps
+(31 ps unloaded) plus about 18 ps in the wire itself, so the detour costs
+about 35 ps over a short connection. A spare ``NAND2x1`` driving the same wire
+takes about 87 ps, 40 ps more. Release 1.1's worst setup slack is +42.6 ps, so
+a fix on any path can reach a group if its wire is driven by the buffer.
+
+The groups stand on a grid of 10 columns and 3 rows over the core, a pitch of
+36.6 x 24.4 um in the main outline (36.6 x 22.8 um in the short one). From the
+middle of a cell of the grid the nearest group is 18.3 + 12.2 = 30.5 um away,
+which leaves about 10 um for the groups that move aside. In run 015 the
+farthest standard cell stands 32.0 um (main) and 31.6 um (short) from the
+nearest spare. A group's place is the
+grid point, or the nearest point in steps of two rows where the group stays
+2 um clear of every macro and of the soft blockages in the channels, and 8 um
+clear of the edges with pins, where the port cells stand. Placement puts the
+groups there after global placement, as two rows of cells each, and detailed
+placement legalizes them with the rest.
+
+The 30 groups hold 512 cells and 61.1 um2, 0.58% of the standard-cell area.
+Three bounds hold on each outline's final DEF, and ``make spare-cells`` fails
+on a miss: every standard cell has a spare cell within 40 um (along x plus
+along y, centre to centre), the spare cells take at most 2% of the
+standard-cell area, and no spare cell is connected to anything but its own
+ties and, for a flop, its clock leaf, the ``scan_en`` tree and its scan links.
+The check also holds each group to the mix above and every spare flop to a
+complete chain.
+
+The spare cells are added after the floorplan's utilization is measured, so
+the starting utilization stays that of the synthesized netlist (49.99% main,
+53.55% short), and the placed figure counts them.
 
 
 Verification
