@@ -62,3 +62,9 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 013,d9f65a1,short,signoff,44.9,,1.0,,0,10479.7,57.82,SIGNOFF PASS; 1396 hold buffers (release 1.0: 5496); 89.34 mW
 014,9334282,main,signoff,42.6,,0.4,,0,10462.8,53.93,release run from a clean clone; SIGNOFF PASS with --release
 014,9334282,short,signoff,44.9,,1.0,,0,10479.7,57.82,release run from a clean clone; SIGNOFF PASS with --release
+015,2f357ac,main,signoff,35.8,,-1.1,,0,10535.6,54.20,first layouts with spare cells; hold missed by 1.1 ps behind u_return_gate on sign-off's extraction
+015,2f357ac,short,signoff,,,-2.0,,0,,,first layouts with spare cells; 4 hold ends missed behind u_return_gate; run stopped after the slack check
+015,1df76bc,main,final,24.9,0.0,5.0,,0,10535.7,54.20,ECO on sign-off's extraction put 2 delay cells in; 1369 hold buffers
+015,1df76bc,main,signoff,35.8,,2.9,,0,10535.7,54.20,SIGNOFF PASS; 30 spare groups of 512 cells; port cells within 18.4 um; 89.30 mW
+015,1df76bc,short,final,27.2,0.0,5.0,,0,10543.3,58.07,ECO on sign-off's extraction put 17 delay cells in; 1445 hold buffers
+015,1df76bc,short,signoff,41.4,,2.8,,0,10543.3,58.07,SIGNOFF PASS; 30 spare groups of 512 cells; port cells within 17.4 um; 89.35 mW
