@@ -11,14 +11,16 @@ and the short outline ``lpddr6_mc_short``, which is lower at the north edge.
 The register map and the protocol at every port are specified in *lpddr6_mc
 interface*, and the structure of the block in *lpddr6_mc plan*.
 
-This document describes release 1.1, commit 9334282. Its layouts were built
-in run 013, in which both outlines passed the whole sign-off, and the release
-run (run 014) rebuilt them from a clean clone of the release commit, gave the
-same final netlists and the same figures, and passed the sign-off under its
-release bars. Each table names the run that made it. The outline, pins, macros, blockages, straps and bump sites did
-not change from release 1.0, so their tables still name run 011. Release 1.1
-changed the hold repair, the order of the scan chains and the clocking of the
-macros, and with them the clock arrival, the timing models and the power.
+This document describes release 1.2, commit bcf38be. Its layouts were built in
+run 015, in which both outlines passed the whole sign-off, and the release run
+(run 016) rebuilt them from a clean clone of the release commit, gave the same
+final netlists and the same figures, and passed the sign-off under its release
+bars. Each table names the run that made it. The outline, pins, macros,
+blockages, straps and bump sites did not change from release 1.0, so their
+tables still name run 011. Release 1.2 added the spare cell groups, stood the
+port cells at their pins, changed the choice of the macro clock taps and added
+a last hold repair on sign-off's own extraction, and with them the clock
+arrival, the timing models and the power.
 
 
 Outline
@@ -397,7 +399,7 @@ bench's workload run and ideal supplies at the bump points. Each macro draws
 its Liberty clock energy plus the power that the specification's limits give
 it, so the figures are on the safe side.
 
-.. list-table:: Power on the workload at the typical corner, run 013
+.. list-table:: Power on the workload at the typical corner, run 015
    :header-rows: 1
    :widths: 20 25 25 30
 
@@ -406,15 +408,15 @@ it, so the figures are on the safe side.
      - Macros
      - Mean current at 0.7 V
    * - main
-     - 89.0 mW
+     - 89.3 mW
      - 76.2 mW
-     - 127 mA
+     - 128 mA
    * - short
      - 89.3 mW
      - 76.2 mW
      - 128 mA
 
-.. list-table:: Static IR drop from the bump sites down, run 013
+.. list-table:: Static IR drop from the bump sites down, run 015
    :header-rows: 1
    :widths: 12 9 16 33 30
 
@@ -440,9 +442,9 @@ it, so the figures are on the safe side.
      - 0.72% (5.1 mV)
    * - short
      - VSS
-     - 1.43% (10.0 mV)
+     - 1.44% (10.1 mV)
      - macro clock buffer between write buffers 1 and 3
-     - 1.07% (7.5 mV)
+     - 1.06% (7.4 mV)
 
 The specification limits the static drop to 2.5% per rail, and that limit is
 shared between the levels, because their drops add. The chip's own drop, from
@@ -489,7 +491,7 @@ routed layout at its slow and fast corners. The mean is taken over all the
 clock's registers. The spread is the latest port register less the earliest,
 and the offset is the largest distance of a port register from the mean.
 
-.. list-table:: Clock arrival at the registers, run 013 (ps)
+.. list-table:: Clock arrival at the registers, run 015 (ps)
    :header-rows: 1
    :widths: 11 12 10 13 24 13 17
 
@@ -503,65 +505,65 @@ and the offset is the largest distance of a port register from the mean.
    * - main
      - ``clk``
      - slow
-     - 255.4
-     - 243.7 to 282.7
-     - 39.0
-     - 27.3
+     - 241.2
+     - 231.7 to 260.8
+     - 29.1
+     - 19.6
    * - main
      - ``clk``
      - fast
-     - 154.7
-     - 143.2 to 180.3
-     - 37.1
-     - 25.6
+     - 143.9
+     - 137.2 to 160.9
+     - 23.7
+     - 17.0
    * - main
      - ``reg_clk``
      - slow
-     - 91.3
-     - 91.0 to 92.0
+     - 92.1
+     - 91.7 to 93.1
+     - 1.4
      - 1.0
-     - 0.7
    * - main
      - ``reg_clk``
      - fast
-     - 56.2
-     - 55.9 to 56.8
-     - 0.9
-     - 0.6
+     - 56.1
+     - 55.5 to 57.2
+     - 1.7
+     - 1.1
    * - short
      - ``clk``
      - slow
-     - 258.7
-     - 245.8 to 279.0
-     - 33.2
+     - 271.7
+     - 259.1 to 292.0
+     - 32.9
      - 20.3
    * - short
      - ``clk``
      - fast
-     - 157.5
-     - 149.7 to 177.5
-     - 27.8
-     - 20.0
+     - 164.1
+     - 157.0 to 180.1
+     - 23.1
+     - 16.0
    * - short
      - ``reg_clk``
      - slow
-     - 67.1
-     - 66.7 to 67.5
+     - 66.7
+     - 66.1 to 67.5
+     - 1.4
      - 0.8
-     - 0.4
    * - short
      - ``reg_clk``
      - fast
-     - 39.1
-     - 38.6 to 39.6
-     - 1.0
-     - 0.5
+     - 39.3
+     - 38.5 to 40.2
+     - 1.7
+     - 0.9
 
-``clk`` has 11,563 registers, of which 1,816 are port registers, and
-``reg_clk`` has 80, of which 75 are port registers. The clocks check of the
+``clk`` has 11,623 registers, the 60 spare flops among them, of which 1,816
+are port registers, and ``reg_clk`` has 82, of which 75 are port registers. The clocks check of the
 sign-off command measures the same offset in its own timing run and holds it
-to 56.25 ps (5% of the period). In run 013 it gave 27.9 ps at the slow corner
-and 26.1 ps at the fast corner in the main outline, and 21.0 ps and 20.7 ps in
+to 56.25 ps (5% of the period). In run 015 it gave 22.4 ps at the slow corner
+and 20.0 ps at the fast corner in the main outline, and 19.5 ps and 16.5 ps in
 the short one.
 
 Balance your clock to the block's registers, not to the ``clk`` pin. The
@@ -712,9 +714,9 @@ Scan
 ====
 
 The block has 16 scan chains of mux-D flops, one clock domain a chain, which
-hold all 11,643 flops of the block.
+hold all 11,643 flops of the block and the 62 spare flops.
 
-.. list-table:: Scan chains of both outlines, run 013
+.. list-table:: Scan chains of both outlines, run 015
    :header-rows: 1
    :widths: 24 16 20 40
 
@@ -724,15 +726,15 @@ hold all 11,643 flops of the block.
      - ``scan_out`` against ``scan_in``
    * - 0 to 6 and 8 to 13
      - ``clk``
-     - 771
+     - 775
      - inverted
    * - 7 and 14
      - ``clk``
-     - 770
+     - 774
      - not inverted
    * - 15
      - ``reg_clk``
-     - 80
+     - 82
      - not inverted
 
 The block is timed in two modes, with ``scan_en`` and ``scan_mode`` held at
@@ -761,7 +763,7 @@ the values in the table.
      - 1
      - loading and unloading the chains
 
-A full load takes 771 shift cycles, or 7.71 us at 100 MHz. ``scan_en`` is
+A full load takes 775 shift cycles, or 7.75 us at 100 MHz. ``scan_en`` is
 also the test enable of every clock gate. ``scan_mode`` = 1 bypasses the reset
 synchronizers and takes both resets straight from their pins, so the tester
 controls every reset. Other combinations, such as the capture cycles of a test
@@ -770,7 +772,7 @@ program, were not timed.
 The chains are stitched by location after placement and ordered again by
 clock leaf after the clock tree, so each outline has chains of its own, and
 the order of the flops differs between the outlines. A chain keeps its flops
-and its ports through the second ordering. In run 013 the scan shift check
+and its ports through the second ordering. In run 015 the scan shift check
 simulated all 16 chains on each outline's final netlist, and both outlines
 gave the lengths and polarities in the table. Take each chain's order from the
 netlist of the outline you use.
@@ -814,6 +816,93 @@ register write whose request was dropped during the reset may or may not
 have taken effect, and the register bus master should repeat it.
 
 
+Spare cells
+===========
+
+Both outlines carry 30 groups of spare cells in their base layers, so that a
+fix of a few gates and a register or two can be made in metal alone. The
+plan (*lpddr6_mc plan*, section on spare cells) derives the mix, the delay
+cells and the pitch.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Master
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - register, on an ungated leaf of ``clk`` and in a scan chain
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - inverter, select of the multiplexer, Q from the flop's QN
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - two-input logic
+   * - ``AND2x2_ASAP7_75t_L``, ``XOR2x2_ASAP7_75t_L``
+     - 1 each
+     - enable, compare
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 2:1 multiplexer
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - driver of an ECO wire longer than about 20 um
+   * - ``HB4xp67_ASAP7_75t_R``, ``HB2xp67_ASAP7_75t_R``
+     - 2, 1
+     - hold delay of a new path into a spare flop, about 38 and 22 ps each
+       at the fast corner
+   * - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - hold the unused inputs, and give a fix either constant
+
+The group nearest the register port's registers (group 10 in the main
+outline, group 00 in the short one) also holds two ``SDFHx1`` on ``reg_clk``. The groups stand on a grid of 10 columns and 3 rows, 36.6 um
+apart along the edges and 24.4 um (main) or 22.8 um (short) across, moved
+aside where a macro, a channel or the pin edges are in the way. Every
+standard cell of either outline has a spare cell within 40 um, along x plus
+along y. The groups hold 512 cells and 61.1 um2, 0.58% of the standard-cell
+area.
+
+``lpddr6_mc_spare_cells.csv`` among the hand-off views lists every spare cell
+of the outline with its master, group and place, and for each flop its clock
+leaf net and its scan chain and position. In the databases, each spare gate
+has its inputs on its group's tie net (``spare_NN_tie_low`` or
+``spare_NN_tie_high``) and its output open, each tie net joins only its own
+group's cells, and the gates, ties and tie nets are ``dont_touch``. A spare
+flop has its data input on the group's ``tie_low`` net, its clock on a leaf
+of the tree, its scan enable on the ``scan_en`` tree, and its scan input and
+output on its chain.
+
+To take a spare into use in a metal-only change:
+
+* For a gate, clear the ``dont_touch`` of the gate and of its group's tie net,
+  since the database refuses both changes otherwise, take the inputs that
+  the fix uses off the tie net and put them on the logic's nets, and put its
+  output on the loads that it will drive. Inputs that the fix leaves unused
+  stay on their tie. Drive any wire longer than about 20 um through the
+  group's ``BUFx4``, since a spare ``NAND2x1`` takes about 40 ps more on 80
+  um at the slow corner.
+* For a flop, clear the ``dont_touch`` of its group's ``tie_low`` net, take
+  its data input off that net and put it on the
+  new logic, and add its loads to the net of its ``QN``. Keep its clock, its
+  scan enable and the scan link from ``QN`` to the next scan input, so the
+  chain stays whole. ``SDFHx1`` has only an inverted output, so take Q
+  through a spare inverter.
+* Time the new paths at the fast corner. A path into a spare flop from an
+  input port needs 35 to 50 ps of delay, and one from a flop on another
+  leaf needs about one delay cell: put the group's ``HB4`` and ``HB2`` cells
+  in series in front of the data input as needed.
+* The scan content of the chain changes with the flop's new data input, so
+  generate the test patterns again. The chain's order, length and polarity do
+  not change.
+
+The router's incremental global route, the removal of the wires of every net
+whose pins changed and a detailed route make such a change on the final
+database, as the ECO step of the flow does for its hold repair.
+
+
 Hand-off views
 ==============
 
@@ -850,6 +939,9 @@ back:
      - parasitics extracted from the routed layout
    * - ``lpddr6_mc_func.sdc``, ``lpddr6_mc_shift.sdc``
      - the block's constraints in the ``func`` and ``shift`` modes
+   * - ``lpddr6_mc_spare_cells.csv``
+     - the spare cells: instance, master, group and place, and the clock
+       leaf, scan chain and chain position of each flop
 
 Each timing model is written in a session that has only its own corner
 loaded, because with both loaded the fast model takes the slow corner's
@@ -865,10 +957,11 @@ The installed OpenROAD (26Q2) can't read ``lpddr6_mc.odb`` and stops with
 database version. Read the DEF in any other flow, together with the kit's LEF
 files and those of the SRAM macros.
 
-The standard cells of the final layout are LVT, apart from 1.6% SLVT cells in
-the main outline (1,187 of 72,769) and 1.6% in the short one (1,196 of
-73,258), and the RVT delay cells of the hold repair (1,521 and 1,402). Tap and
-filler cells are not counted.
+The standard cells of the final layout are LVT, apart from 1.4% SLVT cells in
+the main outline (1,030 of 73,512) and 1.6% in the short one (1,167 of
+73,734), and the RVT delay cells of the hold repair and of the spare groups
+(1,465 and 1,527, of which 90 are spares in each). Tap and filler cells are
+not counted.
 
 The SDC files give every port budget against the routed clock tree, with each
 delay referenced to the clock pin of a register at the mean arrival
@@ -895,7 +988,7 @@ when a Liberty file lacks the cell or one of the two arcs. The logs are
 ``read_lef.log``, ``read_slow.log`` and ``read_fast.log`` in the views folder.
 To read views in another folder, run ``make views-read VIEWS_DIR=path``.
 
-.. list-table:: Views read back, main outline, run 013
+.. list-table:: Views read back, main outline, run 015
    :header-rows: 1
    :widths: 30 70
 
@@ -920,15 +1013,15 @@ To read views in another folder, run ``make views-read VIEWS_DIR=path``.
      - 751 setup, 747 hold, 1,394 clock to output, and 2 each of minimum
        pulse width, minimum period, minimum and maximum clock tree path
    * - ``axi_awvalid``, slow
-     - setup 28.88 ps, hold 196.08 ps
+     - setup 48.51 ps, hold 176.26 ps
    * - ``clk`` to ``axi_awready``, slow
-     - 450.82 ps early, 504.40 ps late
+     - 426.26 ps early, 481.79 ps late
    * - ``axi_awvalid``, fast
-     - setup -0.18 ps, hold 125.62 ps
+     - setup 18.13 ps, hold 107.99 ps
    * - ``clk`` to ``axi_awready``, fast
-     - 270.48 ps early, 299.48 ps late
+     - 251.99 ps early, 285.71 ps late
 
-.. list-table:: Views read back, short outline, run 013
+.. list-table:: Views read back, short outline, run 015
    :header-rows: 1
    :widths: 30 70
 
@@ -953,13 +1046,13 @@ To read views in another folder, run ``make views-read VIEWS_DIR=path``.
      - 751 setup, 747 hold, 1,394 clock to output, and 2 each of minimum
        pulse width, minimum period, minimum and maximum clock tree path
    * - ``axi_awvalid``, slow
-     - setup 56.47 ps, hold 192.54 ps
+     - setup 83.20 ps, hold 121.97 ps
    * - ``clk`` to ``axi_awready``, slow
-     - 471.58 ps early, 582.05 ps late
+     - 494.78 ps early, 604.02 ps late
    * - ``axi_awvalid``, fast
-     - setup 10.42 ps, hold 126.08 ps
+     - setup 22.97 ps, hold 94.49 ps
    * - ``clk`` to ``axi_awready``, fast
-     - 271.88 ps early, 326.28 ps late
+     - 283.88 ps early, 333.97 ps late
 
 The 20 pins without an arc are the same in both outlines and both models.
 
@@ -998,9 +1091,14 @@ than the block's constraints do. They cover only the ``func`` mode.
 The SRAM macros stand in the GDS as empty cells under their own names
 (``fakeregfile_64x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``), and
 the chip's GDS must supply their layouts. The kit's RC rules hold one
-extraction model, so the one SPEF serves both corners.
+extraction model, so the one SPEF serves both corners. That SPEF is the
+flow's extraction. Sign-off's own extraction of the same DEF reads most hold
+ends within 2 ps of it, but some ends behind the clock gate ``u_return_gate``
+up to 10.7 ps worse (run 015), and the block's last hold repair used sign-off's
+parasitics. Time hold across the boundary on your own extraction of the
+block's DEF, or allow that much at those registers.
 
 The kit has no LVS deck, so the sign-off traced the GDS's metal and vias to the
 cells' pins, with the SRAMs as black boxes with their LEF pins. Its DRC deck
-ran on 60 of each die's 296 windows in run 013. Check the merged chip GDS with
+ran on 60 of each die's 296 windows in run 015. Check the merged chip GDS with
 your own decks.
