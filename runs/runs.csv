@@ -68,3 +68,5 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 015,1df76bc,main,signoff,35.8,,2.9,,0,10535.7,54.20,SIGNOFF PASS; 30 spare groups of 512 cells; port cells within 18.4 um; 89.30 mW
 015,1df76bc,short,final,27.2,0.0,5.0,,0,10543.3,58.07,ECO on sign-off's extraction put 17 delay cells in; 1445 hold buffers
 015,1df76bc,short,signoff,41.4,,2.8,,0,10543.3,58.07,SIGNOFF PASS; 30 spare groups of 512 cells; port cells within 17.4 um; 89.35 mW
+016,bcf38be,main,signoff,35.8,,2.9,,0,10535.7,54.20,release run from a clean clone; SIGNOFF PASS with --release
+016,bcf38be,short,signoff,41.4,,2.8,,0,10543.3,58.07,release run from a clean clone; SIGNOFF PASS with --release
