@@ -155,19 +155,6 @@ foreach root $roots {
 }
 puts "eco: [llength $removable] of [dict size $hold_buffers] hold buffers stand on chains with slack to spare"
 
-# Return the worst hold slack through a pin over both corners
-proc worst_hold {pin} {
-    set worst inf
-    foreach corner {fast slow} {
-        set path [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 1 \
-            -endpoint_path_count 1]
-        if {[llength $path] > 0} {
-            set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
-        }
-    }
-    return $worst
-}
-
 # Remove them, time the joined nets on placement estimates and the rest on the extraction, and put delay cells
 # back where an end needs them. A cell goes next to its end, the smallest of the kit's RVT delay cells whose
 # delay at the fast corner covers what the end lacks, or the largest, up to four for an end. The list of
@@ -216,20 +203,7 @@ if {[llength $removable] > 0} {
         if {[llength $pin] == 0} {
             set pin [get_ports $name]
         }
-        set cells 0
-        while {$cells < 4 && [set slack [worst_hold $pin]] < $hold_margin} {
-            set lack [expr {$hold_margin - $slack}]
-            set cell [lindex $::env(HOLD_DELAY_CELLS) end]
-            foreach candidate $::env(HOLD_DELAY_CELLS) limit {12.0 18.0 25.0 inf} {
-                if {$lack <= $limit} {
-                    set cell $candidate
-                    break
-                }
-            }
-            insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net
-            incr cells
-        }
-        incr put_back $cells
+        incr put_back [add_delay_cells $pin $hold_margin]
     }
     set recovered [expr {[llength $removable] - $put_back}]
     puts "eco: [llength $removable] hold buffers removed, $put_back delay cells put back"

@@ -123,3 +123,34 @@ proc reroute_changes {block before joined drc_report} {
     check_placement
     global_connect
 }
+
+# Return the worst hold slack through a pin over both corners
+proc worst_hold {pin} {
+    set worst inf
+    foreach corner {fast slow} {
+        set path [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 1 \
+            -endpoint_path_count 1]
+        if {[llength $path] > 0} {
+            set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+        }
+    }
+    return $worst
+}
+
+# Put the smallest delay cell that covers what an end lacks in front of it, up to four, and return the count
+proc add_delay_cells {pin margin} {
+    set cells 0
+    while {$cells < 4 && [set slack [worst_hold $pin]] < $margin} {
+        set lack [expr {$margin - $slack}]
+        set cell [lindex $::env(HOLD_DELAY_CELLS) end]
+        foreach candidate $::env(HOLD_DELAY_CELLS) limit {12.0 18.0 25.0 inf} {
+            if {$lack <= $limit} {
+                set cell $candidate
+                break
+            }
+        }
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net
+        incr cells
+    }
+    return $cells
+}

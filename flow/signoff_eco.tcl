@@ -42,19 +42,7 @@ global_route -start_incremental
 set added 0
 foreach end $hold_ends {
     set pin [lindex $end 0]
-    set cells 0
-    while {$cells < 4 && [set slack [endpoint_slack $pin fast min]] < $margin} {
-        set lack [expr {$margin - $slack}]
-        set cell [lindex $::env(HOLD_DELAY_CELLS) end]
-        foreach candidate $::env(HOLD_DELAY_CELLS) limit {12.0 18.0 25.0 inf} {
-            if {$lack <= $limit} {
-                set cell $candidate
-                break
-            }
-        }
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net
-        incr cells
-    }
+    set cells [add_delay_cells $pin $margin]
     incr added $cells
     puts [format "signoff eco: %d delay cells in front of %s, %.1f ps before routing" $cells [get_full_name $pin] \
         [endpoint_slack $pin fast min]]
