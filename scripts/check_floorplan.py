@@ -34,21 +34,22 @@ FAULTS = ["east-pin", "rotated-macro", "macro-overlap", "layer-above-m7", "moved
 
 
 class Results:
-    def __init__(self):
+    def __init__(self, prefix="check_floorplan: "):
         self.passed = 0
         self.failed = 0
+        self.prefix = prefix
 
     def report(self, name, problems, detail=""):
         if problems:
             self.failed += 1
-            print(f"check_floorplan: {name}: FAIL {detail}".rstrip())
+            print(f"{self.prefix}{name}: FAIL {detail}".rstrip(), flush=True)
             for problem in problems[:20]:
-                print(f"check_floorplan:     {problem}")
+                print(f"{self.prefix}    {problem}")
             if len(problems) > 20:
-                print(f"check_floorplan:     and {len(problems) - 20} more")
+                print(f"{self.prefix}    and {len(problems) - 20} more")
         else:
             self.passed += 1
-            print(f"check_floorplan: {name}: pass {detail}".rstrip())
+            print(f"{self.prefix}{name}: pass {detail}".rstrip(), flush=True)
 
 
 def read_lef_sizes(paths):

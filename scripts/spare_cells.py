@@ -40,24 +40,6 @@ def log(message):
     print(f"spare-cells: {message}", flush=True)
 
 
-class Results:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def report(self, name, problems, detail):
-        if problems:
-            self.failed += 1
-            print(f"{name}: FAIL {detail}", flush=True)
-            for problem in problems[:20]:
-                print(f"    {problem}")
-            if len(problems) > 20:
-                print(f"    and {len(problems) - 20} more")
-        else:
-            self.passed += 1
-            print(f"{name}: pass {detail}", flush=True)
-
-
 def fail_all(reason):
     log(f"cannot judge the spare cells, {reason}")
     for name in BOUNDS:
@@ -490,7 +472,7 @@ def main():
         return fail_all("no spare cell groups" + (f", {len(unreadable)} unreadable spare names" if unreadable else ""))
 
     # Check the bounds
-    results = Results()
+    results = check_floorplan.Results(prefix="")
     check_mix(groups, spares, mix, unreadable, components, sizes, dbu, results)
     log("measuring the reach of the spare cells")
     check_reach(components, spares, sizes, classes, dbu, results)
