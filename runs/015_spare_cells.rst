@@ -166,7 +166,10 @@ Results
 -------
 
 Both levels gave SIGNOFF PASS in the recording run (``make signoff`` with ``--record``, 74 minutes, every
-step passed), which renewed ``runs/signoff.csv``. Release 1.1's figures are those of run 013.
+step passed), which renewed ``runs/signoff.csv``. Release 1.1's figures are those of run 013. In that file the
+cell area rose by 72.9 um2 (main) and 63.6 um2 (short), 61.1 um2 of it spare cells; the timed endpoints rose by
+124, the spare flops' data and scan inputs; the wire length rose by 0.05% and 0.3%; and setup slack, hold slack
+and power moved as the table below gives. The other figures (bench, die and core, exceptions) did not move.
 
 =============================== =================== =================== =================== ===================
 Figure                          Main, release 1.1   Main, run 015       Short, release 1.1  Short, run 015
