@@ -52,7 +52,8 @@ Sign-off lines of the short level::
     PASS  record       22 of 22 items passed
     SIGNOFF PASS lpddr6_mc_short: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The figures of the README and of run 015's table are those of this run. The R18 row of the design review
+The figures of the README and of run 015's table are those of this run, and since the final DEFs are the same,
+run 015's pictures (``images/015_main_routed.png`` and ``images/015_short_routed.png``) show these layouts. The R18 row of the design review
 reads the chain order of the spare flops from these databases: 48 of the main outline's 62 spare flops and
 60 of the short one's share a clock leaf with a neighbour in their chain, and none is kept with its follower.
 
