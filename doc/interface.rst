@@ -869,6 +869,56 @@ one is owed and it has no request waiting. Under traffic the REFA is put off
 until four are owed, and then forced. A refresh goes out as PREA, then REFA
 once every bank allows it. From the cycle in which the block decides to
 refresh until tRFC after the REFA, no other command goes to the subchannel.
+This is the refresh sequence. Once the decision is taken, the sequence runs to
+its end whatever the registers hold. REFA number k after s falls due in cycle
+s + k × tREFI.
+
+Eager refresh
+-------------
+
+Revision 1 adds CTRL bit 1, REFRESH_EAGER (see `Revisions`_). While it and
+REFRESH_EN are both 1, a subchannel decides to refresh as soon as one REFA is
+owed, whether or not requests wait. While it is 0 the block refreshes as
+described above, exactly as revision 0 does.
+
+The bounds below use tPRE, the longest wait for PREA after the last other
+command to the subchannel::
+
+    tPRE = max(tRAS, WL + 2 + tWR, tMD, tRTP, 8)
+
+which is 38 cycles with the defaults. Provided that::
+
+    tREFI >= tRFC + tPRE + tRP + 8
+
+(312 cycles with the defaults, against the default tREFI of 3,466), the
+following hold in every cycle while both bits are 1, from the first cycle in
+which the subchannel owes at most one REFA:
+
+* The subchannel owes at most one REFA.
+* Every REFA goes out at most tPRE + tRP + 8 cycles after it falls due, which
+  is 62 cycles with the defaults.
+
+Each refresh then takes the subchannel for at most tRFC + tPRE + tRP + 8
+cycles of every tREFI, 9% with the defaults. With a shorter tREFI the
+subchannel can refresh back to back and its requests wait without bound, so
+set the bit only with a tREFI that meets the condition.
+
+A write of CTRL takes effect in the cycle after the access reaches the ``clk``
+domain, which is before ``reg_ack`` rises, and each later refresh decision
+uses the new value. If the bit is set while more than one REFA is owed, the
+owed REFAs go out one after another, each at most tRFC + tPRE + tRP + 8 cycles
+after the write or after the previous REFA, whichever is later, until at most
+one is owed. A write never cuts a refresh sequence that has started. Clearing
+the bit during a sequence lets the sequence end normally, and setting it
+during a sequence lets the next owed REFA start after the sequence ends. While
+REFRESH_EN is 0 the bit changes nothing, because no REFA is owed.
+
+A controller reset clears the bit with every other register, so CTRL reads
+0x0000_0001 after it, and drops the owed count as in revision 0. Software
+that wants eager refresh sets the bit again after each controller reset. A
+controller reset in mid-traffic with the bit set meets at most one owed REFA,
+against up to four with the bit clear. A register-port reset keeps the bit,
+so CTRL reads 0x0000_0003 after it if the bit was set.
 
 Register values
 ---------------
@@ -955,13 +1005,19 @@ Register map
      - CTRL
      - RW
      - 0x0000_0001
-     - bit 0 REFRESH_EN. Other bits read 0.
+     - bit 0 REFRESH_EN, bit 1 REFRESH_EAGER (revision 1 only). Other bits
+       read 0.
    * - 0x08
      - STATUS
      - RO
      -
      - bit 0 ``dfi_init_complete``, bit 1 read queue empty, bit 2 write queue
        empty, bit 3 start-up sequence done. Other bits read 0.
+   * - 0x0C
+     - REVISION
+     - RO
+     - 0x0000_0001
+     - metal revision, constant (revision 1 only)
    * - 0x10
      - TIMING0
      - RW
@@ -1012,6 +1068,27 @@ Register map
      - RO
      - 0
      - requests answered with SLVERR or DECERR, one count a request
+
+Revisions
+---------
+
+Revision 1 is a metal-only change of revision 0 and differs from it only in
+the two registers below. Read REVISION to tell them apart: revision 0 leaves
+0x0C unmapped, so it reads 0 there, and revision 1 reads 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Revision 0
+     - Revision 1
+   * - CTRL bit 1
+     - reads 0, writes ignored
+     - REFRESH_EAGER, RW, reset 0 (see `Eager refresh`_)
+   * - 0x0C
+     - unmapped, reads 0, writes ignored
+     - REVISION, RO, reads 0x0000_0001, writes ignored
 
 The counters are 32 bits wide, wrap at 2^32 and count events of both
 subchannels, two in one cycle where both have one. Aperture reads issue no RD
