@@ -9,6 +9,9 @@ SHELL := bash
 LEVEL := $(if $(filter short,$(OUTLINE)),lpddr6_mc_short,lpddr6_mc)
 CONFIG := signoff/$(LEVEL).toml
 
+# Patched copy of revision 1
+include eco/revision_1/revision_1.mk
+
 # Stage rules of the team's tools
 include tools/flow.mk
 include tools/views.mk
