@@ -91,3 +91,22 @@ sim: FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# Synthesize revision 1's patched copy with the frozen settings. Its netlist is the reference of the ECO and is
+# never laid out. It is stamped by the content of the copy's RTL, so that a change of the bench or model alone
+# keeps it.
+REVISION_1_NETLIST := $(REVISION_1_DIR)/synth/$(TOP).v
+REVISION_1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_1_DESIGN)"))["files"]))')
+
+.PHONY: revision-1-synth
+revision-1-synth: $(REVISION_1_NETLIST)
+
+$(REVISION_1_DIR)/synth/inputs.sha256: $(REVISION_1_DESIGN) FORCE
+	@mkdir -p $(@D)
+	@{ gatesyn --version; cd $(REVISION_1_SOURCE) && sha256sum $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	   cd $(CURDIR) && sha256sum constraints/$(TOP).sdc tools/synth.tcl; } > $@.$(STAMP_SUFFIX)
+	@if cmp -s $@.$(STAMP_SUFFIX) $@; then rm $@.$(STAMP_SUFFIX); else mv $@.$(STAMP_SUFFIX) $@; echo "synthesis: revision 1's inputs changed"; fi
+
+$(REVISION_1_NETLIST): $(REVISION_1_DIR)/synth/inputs.sha256
+	@echo "synthesis: revision 1, log in $(@D)/synth.log"
+	gatesyn tools/synth.tcl $(@D) $(REVISION_1_RTL_FILES) 2>&1 | tee $(@D)/synth.log
