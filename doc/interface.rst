@@ -860,8 +860,8 @@ While CTRL.REFRESH_EN is 1, a subchannel owes at most eight REFAs. If the
 start-up sequence ends in cycle s, then in every later cycle t at least
 floor((t - s) / tREFI) - 8 REFAs have been issued to the subchannel since s.
 While REFRESH_EN is 0, no REFA is issued and none is owed. The count starts
-again, with s set to that cycle, when REFRESH_EN is set and when a register
-write changes the value of tREFI. A write of the same value keeps the running
+again, with s set to that cycle, when REFRESH_EN changes from 0 to 1 and when
+a register write changes the value of tREFI. A write of the same value keeps the running
 count, and REFAs owed at a change of tREFI stay owed.
 
 The block keeps well inside this bound. A subchannel gets a REFA as soon as
@@ -891,8 +891,8 @@ which is 38 cycles with the defaults. Provided that::
     tREFI >= tRFC + tPRE + tRP + 8
 
 (312 cycles with the defaults, against the default tREFI of 3,466), the
-following hold in every cycle while both bits are 1, from the first cycle in
-which the subchannel owes at most one REFA:
+following hold while both bits are 1, from the first cycle in which the
+subchannel owes no REFA and has no refresh sequence running:
 
 * The subchannel owes at most one REFA.
 * Every REFA goes out at most tPRE + tRP + 8 cycles after it falls due, which
@@ -905,10 +905,10 @@ set the bit only with a tREFI that meets the condition.
 
 A write of CTRL takes effect in the cycle after the access reaches the ``clk``
 domain, which is before ``reg_ack`` rises, and each later refresh decision
-uses the new value. If the bit is set while more than one REFA is owed, the
-owed REFAs go out one after another, each at most tRFC + tPRE + tRP + 8 cycles
-after the write or after the previous REFA, whichever is later, until at most
-one is owed. A write never cuts a refresh sequence that has started. Clearing
+uses the new value. If the bit is set while REFAs are owed, the owed REFAs,
+and any that fall due meanwhile, go out one after another, each at most
+tRFC + tPRE + tRP + 8 cycles after the write or after the previous REFA,
+whichever is later, until none is owed. A write never cuts a refresh sequence that has started. Clearing
 the bit during a sequence lets the sequence end normally, and setting it
 during a sequence lets the next owed REFA start after the sequence ends. While
 REFRESH_EN is 0 the bit changes nothing, because no REFA is owed.
@@ -1072,8 +1072,8 @@ Register map
 Revisions
 ---------
 
-Revision 1 is a metal-only change of revision 0 and differs from it only in
-the two registers below. Read REVISION to tell them apart: revision 0 leaves
+Revision 1 is a metal-only change of revision 0. It differs from it only in
+the two registers below and in the eager refresh that CTRL bit 1 selects. Read REVISION to tell them apart: revision 0 leaves
 0x0C unmapped, so it reads 0 there, and revision 1 reads 1.
 
 .. list-table::
