@@ -1,5 +1,6 @@
 # LPDDR6 channel slice, main outline
 include = ["signoff/lpddr6_mc.limits.toml", "signoff/lpddr6_mc_common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/lpddr6_mc.v"

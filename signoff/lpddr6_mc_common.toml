@@ -1,5 +1,4 @@
 # Controller sign-off settings shared by both outlines
-design = "design.json"
 patience = 3
 
 # sign-off modes

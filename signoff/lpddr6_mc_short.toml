@@ -1,6 +1,7 @@
 # LPDDR6 channel slice, short outline
 include = ["signoff/lpddr6_mc.limits.toml", "signoff/lpddr6_mc_common.toml"]
 name = "lpddr6_mc_short"
+design = "design.json"
 
 [files]
 synth = "build/synth/lpddr6_mc.v"
