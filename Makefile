@@ -19,7 +19,7 @@ include tools/tools.mk
 include tools/reports.mk
 include scripts/checks.mk
 
-.PHONY: synth equivalence bench early check-floorplan model signoff clean
+.PHONY: synth equivalence bench early early-revision-1 check-floorplan model signoff clean
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -34,6 +34,10 @@ bench:
 # Constraints and taps of the placed design
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early_$(LEVEL)
+
+# Constraints of revision 1 on its reference netlist, which is never placed
+early-revision-1: $(REVISION_1_NETLIST)
+	signoff run signoff/lpddr6_mc_rev1.toml --early $(REVISION_1_NETLIST) --out build/signoff/early_lpddr6_mc_rev1
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACED_DEF)

@@ -37,3 +37,10 @@ $(REVISION_1_DESIGN): $(REVISION_1_DIR)/inputs.sha256 eco/revision_1/design_file
 # Reference model tests of the patched copy
 revision-1-model: $(REVISION_1_DESIGN)
 	$(MAKE) -C $(REVISION_1_SOURCE)/model test
+
+# Design description, bench, coverage and mutants of the patched copy
+REVISION_1_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: bench-revision-1
+bench-revision-1: $(REVISION_1_DESIGN)
+	signoff run signoff/lpddr6_mc_rev1.toml --only $(REVISION_1_CHECKS) --out build/signoff/bench_rev1
