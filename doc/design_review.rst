@@ -15,7 +15,10 @@ then run as a test on the RTL. H1 to H3 come from a reading of the signed-off
 databases as chip integration would read the hand-off, and H4 to H7 from the
 study of release 1.0's hold repair in run 013. R16 to R18 come from a reading
 of the spare cell plan for release 1.2 against the flow's scan and hold
-scripts, and H8 from the layouts of run 015.
+scripts, and H8 from the layouts of run 015. R19 to R25 come from a reading
+of the revision 1 plan (eager refresh and a REVISION register, made later in
+metal alone on the spares) against the sign-off command's rules, the frozen
+testbench and the flow's spare cell scripts.
 
 .. list-table::
    :header-rows: 1
@@ -241,10 +244,14 @@ scripts, and H8 from the layouts of run 015.
        owed. The DRAM gets no REFA during the reset and the start-up wait,
        goes past its refresh interval and can lose data.
      - minor
-     - None in the block. Under traffic the block forces a refresh once four
-       are owed, so a reset meets at most four. The integration notes say
-       when a controller reset alone keeps the DRAM's contents.
-     - not testable at the block, stated in the integration notes
+     - None in revision 0. Under traffic the block forces a refresh once
+       four are owed, so a reset meets at most four. Revision 1 adds CTRL
+       bit 1 REFRESH_EAGER: with it set, a subchannel refreshes as soon as
+       one REFA is owed, so a reset meets at most one. The integration notes
+       say when a controller reset alone keeps the DRAM's contents.
+     - Revision 0: not testable at the block, stated in the integration
+       notes. Revision 1: ``+test=reset_controller`` of the patched bench (a
+       reset in mid-traffic with the bit set, owed count at the reset), run 017
    * - F9
      - The rule that timing registers change only while "the DRAM is idle"
        cannot be checked by software, because open rows are not visible.
@@ -553,3 +560,79 @@ scripts, and H8 from the layouts of run 015.
        least slack over all macros. A macro that loses slack to a move gets
        a turn of its own.
      - ``make hold-classes``, macro inputs; run 015
+   * - R19
+     - The sign-off file that both levels include sets ``design``, and an
+       included file cannot be overridden. A revision 1 level that includes
+       it either fails to load or runs the bench, gate simulation and RTL
+       comparison on revision 0's RTL, which fails on the CTRL and 0x0C read
+       data and on both refresh decisions.
+     - serious
+     - ``design`` is set in each level's own file, and revision 1's level
+       names the design file of the patched copy.
+     - both levels of revision 0 signed off again after the move, and
+       ``signoff run signoff/lpddr6_mc_rev1.toml --only
+       lock,design,bench``, run 017
+   * - R20
+     - The ``register_port`` run writes CTRL 0xFFFF_FFFE and expects 0,
+       writes all ones and expects 1, lists 0x0C as unmapped, and expects
+       0x0C to read 0 after a write of all ones. Revision 1 reads 2, 3, 1 and
+       1, so the run fails on the patched RTL, in gate simulation and in the
+       mutant run. From the all-ones write on, the run goes on with eager
+       refresh set.
+     - serious
+     - The bench patch changes exactly these four expectations, each with its
+       reason in the patch's description, says that the run goes on with the
+       bit set, and removes or changes no other check.
+     - the patched bench passes on the patched RTL, and the patch's diff
+       holds only the four changes besides added checks, run 017
+   * - R21
+     - The levels of revision 1 run a patched bench in the build folder,
+       which no lock covers, so a patch written with the RTL could drop a
+       check or raise the device model's postponement limit and still give
+       SIGNOFF PASS.
+     - serious
+     - The bench patch is a file of its own, written from the changed
+       interface apart from the RTL patch, landed before it, seen to fail on
+       revision 0's RTL, and locked before the change is laid out.
+     - the bench patch's failing lines on revision 0's RTL, run 017. The lock
+       check of every later revision 1 run, once the patch is locked.
+   * - R22
+     - The bench already has the twelve runs that the sign-off allows and a
+       40-second budget. A thirteenth run fails the design check, and an
+       extra bench does not count at a release, so a mutant of the eager
+       term would survive the release run.
+     - serious
+     - Every new scenario goes inside an existing run (registers in
+       ``register_port``, reset cases in the reset runs, eager refresh under
+       traffic in ``refresh_tags``), all within 40 seconds.
+     - mutants and coverage of ``lpddr6_mc_rev1`` at the bars, run 017
+   * - R23
+     - Every spare gate, tie cell and tie net carries dont_touch in the final
+       database, so the ECO's first cut of a spare's tie is refused. Lifting
+       the flag block-wide leaves the unused spares open to later repairs,
+       and the spare cell check reads the DEF, which does not show the flag.
+     - minor
+     - The ECO lifts dont_touch only on the cells and tie nets that it takes,
+       sets it again on tie nets that still feed unused spares, and prints
+       both lists.
+     - planned: the ECO's log lines in its run record
+   * - R24
+     - A register-port reset keeps every register, so a test that expects
+       CTRL to read 1 at the first access after each reset is wrong after
+       ``reg_rst_n`` with the bit set, or never shows that the bit survives
+       it.
+     - minor
+     - After a controller reset CTRL reads 1, and after a register-port reset
+       with the bit set it reads 3.
+     - ``+test=reset_controller`` and ``+test=reset_register`` of the
+       patched bench, run 017
+   * - R25
+     - The power grid has rails on M1 and M2 and straps on M5 to M7 besides
+       the M8 and M9 mesh, so holding M8 and M9 frozen leaves a change to the
+       rails or straps unseen while the record says that the grid is
+       unchanged.
+     - minor
+     - The supply nets' special wiring of revision 1 is compared with
+       revision 0's by a short check of the project's own, seen to fail once
+       on a changed copy.
+     - planned: that check in ``make signoff`` for both outlines of the ECO

@@ -808,6 +808,17 @@ For the PHY:
   reset in mid-traffic can take the DRAM past its refresh interval. A
   controller reset keeps the DRAM's contents only when it is short (a few
   microseconds) and taken while the channel is idle.
+* Revision 1 narrows this. If software sets CTRL bit 1 (REFRESH_EAGER)
+  before it resets the controller alone, the block owes at most one refresh
+  per subchannel at the reset, against up to four with the bit clear,
+  provided tREFI meets the condition in the interface (it does at the
+  defaults). That leaves three more refresh intervals of the DRAM's
+  allowance for the time in reset and the start-up sequence. The reset
+  clears the bit, and until software sets it again the block may put off up
+  to four refreshes under traffic, so set it again at once after each
+  controller reset. Read REVISION at 0x0C to tell the revisions apart:
+  it reads 0 on revision 0, where the address is unmapped, and 1 on
+  revision 1.
 
 A register-port reset (``reg_rst_n`` alone) touches only the register port.
 Traffic, registers and counters go on. A register access that the master
