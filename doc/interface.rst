@@ -861,8 +861,8 @@ start-up sequence ends in cycle s, then in every later cycle t at least
 floor((t - s) / tREFI) - 8 REFAs have been issued to the subchannel since s.
 While REFRESH_EN is 0, no REFA is issued and none is owed. The count starts
 again, with s set to that cycle, when REFRESH_EN changes from 0 to 1 and when
-a register write changes the value of tREFI. A write of the same value keeps the running
-count, and REFAs owed at a change of tREFI stay owed.
+a register write changes the value of tREFI. A write of the same value keeps
+the running count, and REFAs owed at a change of tREFI stay owed.
 
 The block keeps well inside this bound. A subchannel gets a REFA as soon as
 one is owed and it has no request waiting. Under traffic the REFA is put off
@@ -906,12 +906,13 @@ set the bit only with a tREFI that meets the condition.
 A write of CTRL takes effect in the cycle after the access reaches the ``clk``
 domain, which is before ``reg_ack`` rises, and each later refresh decision
 uses the new value. If the bit is set while REFAs are owed, the owed REFAs,
-and any that fall due meanwhile, go out one after another, each at most
-tRFC + tPRE + tRP + 8 cycles after the write or after the previous REFA,
-whichever is later, until none is owed. A write never cuts a refresh sequence that has started. Clearing
-the bit during a sequence lets the sequence end normally, and setting it
-during a sequence lets the next owed REFA start after the sequence ends. While
-REFRESH_EN is 0 the bit changes nothing, because no REFA is owed.
+and any that fall due meanwhile, go out one after another, each at most tRFC +
+tPRE + tRP + 8 cycles after the write or after the previous REFA, whichever is
+later, until none is owed. A write never cuts a refresh sequence that has
+started. Clearing the bit during a sequence lets the sequence end normally,
+and setting it during a sequence lets the next owed REFA start after the
+sequence ends. While REFRESH_EN is 0 the bit changes nothing, because no REFA
+is owed.
 
 A controller reset clears the bit with every other register, so CTRL reads
 0x0000_0001 after it, and drops the owed count as in revision 0. Software
@@ -1073,8 +1074,9 @@ Revisions
 ---------
 
 Revision 1 is a metal-only change of revision 0. It differs from it only in
-the two registers below and in the eager refresh that CTRL bit 1 selects. Read REVISION to tell them apart: revision 0 leaves
-0x0C unmapped, so it reads 0 there, and revision 1 reads 1.
+the two registers below and in the eager refresh that CTRL bit 1 selects. Read
+REVISION to tell them apart: revision 0 leaves 0x0C unmapped, so it reads 0
+there, and revision 1 reads 1.
 
 .. list-table::
    :header-rows: 1
