@@ -18,7 +18,8 @@ of the spare cell plan for release 1.2 against the flow's scan and hold
 scripts, and H8 from the layouts of run 015. R19 to R25 come from a reading
 of the revision 1 plan (eager refresh and a REVISION register, made later in
 metal alone on the spares) against the sign-off command's rules, the frozen
-testbench and the flow's spare cell scripts.
+testbench and the flow's spare cell scripts, and F20 from a reading of the
+refresh control while revision 1 was specified.
 
 .. list-table::
    :header-rows: 1
@@ -636,3 +637,14 @@ testbench and the flow's spare cell scripts.
        revision 0's by a short check of the project's own, seen to fail once
        on a changed copy.
      - planned: that check in ``make signoff`` for both outlines of the ECO
+   * - F20
+     - A refresh sequence has begun with four REFAs owed. Software clears
+       REFRESH_EN, which empties the owed count, and sets it again before the
+       sequence's REFA goes out. The REFA then lowers the empty 4-bit count,
+       which wraps to 15, and the subchannel refreshes up to 15 times back to
+       back, holding its requests for about 15 tRFC.
+     - minor
+     - None yet, in revision 0 or revision 1. No DRAM rule breaks, because
+       REFAs beyond those owed are allowed. It is left for a later revision.
+     - a scratch simulation of ``refresh_control`` alone, run 017; no bench
+       run reaches it

@@ -177,9 +177,17 @@ Not checked, and weaknesses
   which a CTRL write takes effect.
 * The default mutant draw holds no mutant of the new logic, and no draw held one of the REVISION read, which
   the register reads cover.
-* Found by reading the RTL and not run: when REFRESH_EN is cleared and set again within one refresh
-  sequence, the sequence's REFA lowers an owed count that the clear emptied, and the subchannel then
-  refreshes up to 15 times back to back. Revision 0 does the same; no DRAM rule breaks.
+* Found by reading the RTL: when REFRESH_EN is cleared and set again within one refresh sequence, the
+  sequence's REFA lowers an owed count that the clear emptied, the 4-bit count wraps to 15, and the
+  subchannel then refreshes up to 15 times back to back. Revision 0 does the same, and no DRAM rule breaks.
+  A scratch testbench of ``refresh_control`` alone (frozen RTL, inputs driven directly, not committed)
+  showed it::
+
+      cycle 830: in REFRESH with owed 4; clearing and setting REFRESH_EN
+      cycle 834: owed 0 before the REFA
+      cycle 839: owed 15 after the REFA
+
+  No bench run reaches it, and it is left for a later revision.
 * The fit made no ECO route, so routing room and DRC of the metal change are unknown. It timed the ``func``
   mode at the slow and fast corners only, with placement estimates for the changed wires, and checked the
   changed netlist's function by simulation, not by the equivalence checker. The router's timer reads release
