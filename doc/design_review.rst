@@ -641,8 +641,8 @@ refresh control while revision 1 was specified.
      - A refresh sequence has begun with four REFAs owed. Software clears
        REFRESH_EN, which empties the owed count, and sets it again before the
        sequence's REFA goes out. The REFA then lowers the empty 4-bit count,
-       which wraps to 15, and the subchannel refreshes up to 15 times back to
-       back, holding its requests for about 15 tRFC.
+       which wraps to 15, and the subchannel refreshes 12 times back to back
+       under traffic, holding its requests for about 12 tRFC.
      - minor
      - None yet, in revision 0 or revision 1. No DRAM rule breaks, because
        REFAs beyond those owed are allowed. It is left for a later revision.

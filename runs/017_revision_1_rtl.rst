@@ -179,7 +179,7 @@ Not checked, and weaknesses
   the register reads cover.
 * Found by reading the RTL: when REFRESH_EN is cleared and set again within one refresh sequence, the
   sequence's REFA lowers an owed count that the clear emptied, the 4-bit count wraps to 15, and the
-  subchannel then refreshes up to 15 times back to back. Revision 0 does the same, and no DRAM rule breaks.
+  subchannel then refreshes back to back, 12 times under traffic and 15 when idle. Revision 0 does the same, and no DRAM rule breaks.
   A scratch testbench of ``refresh_control`` alone (frozen RTL, inputs driven directly, not committed)
   showed it::
 
