@@ -148,7 +148,8 @@ The two bound ``scan_in`` and ``scan_out`` in the ``func`` mode, and no path rea
 inserts and stitches scan. Revision 0's synthesized netlist fails the same way, and its placed DEF, which CI
 also runs early, passes. The early run's own description leaves exception matching out for unstitched chains,
 so ``signoff/pending`` holds the item as a ``tool:`` row, and the early run of revision 0's placed DEF on the
-same constraint file stands in for it.
+same constraint file stands in for it. With that row in place, the main level's whole run gave SIGNOFF PASS
+again (29 passed), so the row touches nothing of release 1.2's sign-off.
 
 CI
 --
@@ -156,6 +157,8 @@ CI
 CI on a clean clone of commit 41ef533 ran every step of release 1.2's CI and, beside them, ``make revision-1``,
 ``revision-1-model``, ``bench-revision-1`` (with mutants and coverage) and ``early-revision-1``. It gave 15
 passed and 0 failed in 19 minutes 23 seconds on an otherwise idle machine, against about 13 minutes before.
+A second CI run on commit 7f770fb, beside a whole sign-off run, gave 15 passed and 0 failed in about 21
+minutes.
 The revision 1 bench, with its mutants and coverage, is the longest step (1,155 s, the twelve runs 7.8 s of it),
 and it runs beside revision 0's (879 s), so the mutants of the patched RTL run in CI::
 
