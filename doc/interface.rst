@@ -870,7 +870,8 @@ until four are owed, and then forced. A refresh goes out as PREA, then REFA
 once every bank allows it. From the cycle in which the block decides to
 refresh until tRFC after the REFA, no other command goes to the subchannel.
 This is the refresh sequence. Once the decision is taken, the sequence runs to
-its end whatever the registers hold. REFA number k after s falls due in cycle
+its end whatever the registers hold, except that revision 1 leaves its REFA
+out after REFRESH_EN is cleared (see `Clearing REFRESH_EN`_). REFA number k after s falls due in cycle
 s + k × tREFI.
 
 Eager refresh
@@ -920,6 +921,38 @@ that wants eager refresh sets the bit again after each controller reset. A
 controller reset in mid-traffic with the bit set meets at most one owed REFA,
 against up to four with the bit clear. A register-port reset keeps the bit,
 so CTRL reads 0x0000_0003 after it if the bit was set.
+
+Clearing REFRESH_EN
+-------------------
+
+Revision 1 settles what a write of REFRESH_EN does to a refresh sequence that
+has already been decided. Once a write that clears REFRESH_EN has completed
+(``reg_ack`` has risen), no REFA goes out to either subchannel until
+REFRESH_EN is set again and a REFA falls due. A sequence whose REFA has not
+gone out when the clear takes effect still issues its PREA, leaves the REFA
+out, and keeps the subchannel until tRFC after the cycle in which the REFA
+would have gone out. The REFRESHES counter does not count the REFA that was
+left out.
+
+When a write sets REFRESH_EN again, the count starts from zero with s set to
+the cycle in which the write takes effect, which lies between the rise of
+``reg_req`` and the end of the access. The next REFA falls due a whole tREFI
+later, at s + tREFI, and none goes out before it, even when the write lands
+inside a sequence that was decided before the clear. The subchannel therefore
+never gets a REFA ahead of the schedule above: at most floor((t - s) / tREFI)
+REFAs go out between s and cycle t.
+
+Revision 0 has two faults in this case (design review F20). If a clear and a
+set both take effect between a sequence's decision and its REFA, the REFA
+lowers the empty 4-bit owed count, which wraps to 15, and the subchannel then
+refreshes 12 times back to back under traffic, 15 times when idle, up to 15
+REFAs ahead of the schedule. If only a clear takes effect in that window, the
+sequence's REFA goes out after the clear has completed. The window lasts up to
+tPRE + tRP + 8 cycles after the decision (62 with the defaults) against about
+45 cycles or more for one register access. At the default timing the case is
+rare under traffic and does not occur when idle, but with a longer tRP software
+reaches it at will, so on revision 0 change REFRESH_EN only while the
+controller is idle.
 
 Register values
 ---------------
@@ -1074,9 +1107,11 @@ Revisions
 ---------
 
 Revision 1 is a metal-only change of revision 0. It differs from it only in
-the two registers below and in the eager refresh that CTRL bit 1 selects. Read
+the two registers below, in the eager refresh that CTRL bit 1 selects, and in
+what a clear of REFRESH_EN does to a refresh sequence. Read
 REVISION to tell them apart: revision 0 leaves 0x0C unmapped, so it reads 0
-there, and revision 1 reads 1.
+there, and revision 1 reads 1. Revision 1 also mends the refresh count when
+REFRESH_EN is cleared during a refresh sequence (see `Clearing REFRESH_EN`_).
 
 .. list-table::
    :header-rows: 1
@@ -1091,6 +1126,10 @@ there, and revision 1 reads 1.
    * - 0x0C
      - unmapped, reads 0, writes ignored
      - REVISION, RO, reads 0x0000_0001, writes ignored
+   * - REFRESH_EN cleared during a refresh sequence
+     - REFA can follow the completed clear, and a clear and set can wrap the
+       owed count to 15
+     - no REFA after the completed clear, count restarts at the set
 
 The counters are 32 bits wide, wrap at 2^32 and count events of both
 subchannels, two in one cycle where both have one. Aperture reads issue no RD
