@@ -929,9 +929,9 @@ Revision 1 settles what a write of REFRESH_EN does to a refresh sequence that
 has already been decided. Once a write that clears REFRESH_EN has completed
 (``reg_ack`` has risen), no REFA goes out to either subchannel until
 REFRESH_EN is set again and a REFA falls due. A sequence whose REFA has not
-gone out when the clear takes effect still issues its PREA, leaves the REFA
-out, and keeps the subchannel until tRFC after the cycle in which the REFA
-would have gone out. The REFRESHES counter does not count the REFA that was
+gone out by the cycle in which the clear takes effect still issues its PREA,
+leaves the REFA out, and keeps the subchannel until tRFC after the cycle in
+which the REFA would have gone out. The REFRESHES counter does not count the REFA that was
 left out.
 
 When a write sets REFRESH_EN again, the count starts from zero with s set to
@@ -945,8 +945,9 @@ REFAs go out between s and cycle t.
 Revision 0 has two faults in this case (design review F20). If a clear and a
 set both take effect between a sequence's decision and its REFA, the REFA
 lowers the empty 4-bit owed count, which wraps to 15, and the subchannel then
-refreshes 12 times back to back under traffic, 15 times when idle, up to 15
-REFAs ahead of the schedule. If only a clear takes effect in that window, the
+refreshes 12 times back to back under traffic, 15 times when idle. Counted
+from the set, that REFA and the ones that follow put the subchannel 13 REFAs
+ahead of the schedule under traffic and 16 when idle. If only a clear takes effect in that window, the
 sequence's REFA goes out after the clear has completed. The window lasts up to
 tPRE + tRP + 8 cycles after the decision (62 with the defaults) against about
 45 cycles or more for one register access. At the default timing the case is
