@@ -10,7 +10,8 @@ include tools/checks.mk
 
 .PHONY: checks checks-bad check-scan check-reset check-vt check-figures \
 	check-scan-bad check-reset-bad check-vt-bad check-figures-bad \
-	checks-final check-scan-final check-scan-final-bad check-vt-final check-floorplan-final spare-cells port-cells
+	checks-final check-scan-final check-scan-final-bad check-vt-final check-floorplan-final spare-cells port-cells \
+	check-power-grid check-power-grid-bad
 
 checks: check-scan check-reset check-vt check-figures
 checks-bad: check-scan-bad check-reset-bad check-vt-bad check-figures-bad
@@ -116,15 +117,40 @@ check-floorplan-final:
 	@mkdir -p $(FINAL_CHECKS_DIR)
 	python3 scripts/check_floorplan.py $(FINAL_DEF) --outline $(OUTLINE) | tee $(FINAL_CHECKS_DIR)/floorplan.log
 
-# Spare cell groups and the cells next to the ports in the final DEF
+# Spare cell groups and the cells next to the ports in the final DEF. After a metal change, SPARE_USED lists
+# the spares that it used and SPARE_START names the layout that it started from.
+SPARE_USED ?=
+SPARE_START ?=
+
 spare-cells:
 	@mkdir -p $(FINAL_CHECKS_DIR)
 	python3 scripts/spare_cells.py $(FINAL_DEF) --mix flow/spare_cells.tsv --table $(FINAL_CHECKS_DIR)/spare_cells.csv \
+		$(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_START),--start $(SPARE_START)) \
 		| tee $(FINAL_CHECKS_DIR)/spare_cells.log
 
 port-cells:
 	@mkdir -p $(FINAL_CHECKS_DIR)
 	python3 scripts/port_cells.py $(FINAL_DEF) | tee $(FINAL_CHECKS_DIR)/port_cells.log
+
+# Supply wiring of a layout after a metal change against the layout it started from
+POWER_GRID_START ?= $(FINAL_DEF)
+POWER_GRID_FINAL ?=
+POWER_GRID_DIR ?= $(FINAL_CHECKS_DIR)
+
+check-power-grid:
+	@test -n "$(POWER_GRID_FINAL)" || { echo "check-power-grid: FAIL, POWER_GRID_FINAL names no layout"; exit 1; }
+	@mkdir -p $(POWER_GRID_DIR)
+	python3 scripts/power_grid.py $(POWER_GRID_START) $(POWER_GRID_FINAL) | tee $(POWER_GRID_DIR)/power_grid.log
+
+# Move one M5 strap of VDD in a copy of the start layout, which the check must find
+POWER_GRID_MOVED := $(POWER_GRID_DIR)/power_grid_moved.def
+POWER_GRID_BAD_MESSAGE := M5 straps 0.120 um wide, .* moved by (+1.000, +0.000) um
+
+check-power-grid-bad: BAD_LOG_DIR = $(POWER_GRID_DIR)
+check-power-grid-bad:
+	@mkdir -p $(POWER_GRID_DIR)
+	python3 scripts/power_grid.py $(POWER_GRID_START) --write-moved $(POWER_GRID_MOVED)
+	$(call expect_failure,python3 scripts/power_grid.py $(POWER_GRID_START) $(POWER_GRID_MOVED),$(POWER_GRID_BAD_MESSAGE))
 
 # Latency and throughput figures of the bench runs
 FIGURE_LOGS ?= build/signoff/bench/bench

@@ -19,6 +19,7 @@ except ImportError:
     numpy = None
 
 BOUNDS = ["mix", "reach", "area", "connections", "chains"]
+USED_BOUND = "used"
 REACH_UM = 40.0
 AREA_LIMIT_PCT = 2.0
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
@@ -33,18 +34,19 @@ SCAN_PINS = ("SI", "SE", "CLK", "QN")
 # Hold delay cells count as buffers on the scan paths, as the hold repair puts them there
 REPEATERS = ("BUF", "HB", "INV")
 CLOCK_CELLS = ("BUF", "HB", "INV", "CKINV")
-TABLE_COLUMNS = ["instance", "master", "group", "x_um", "y_um", "clock_leaf", "scan_chain", "chain_position"]
+TABLE_COLUMNS = ["instance", "master", "group", "x_um", "y_um", "clock_leaf", "scan_chain", "chain_position", "use"]
 
 
 def log(message):
     print(f"spare-cells: {message}", flush=True)
 
 
-def fail_all(reason):
+def fail_all(reason, with_used=False):
+    bounds = BOUNDS[:-1] + [USED_BOUND, BOUNDS[-1]] if with_used else BOUNDS
     log(f"cannot judge the spare cells, {reason}")
-    for name in BOUNDS:
+    for name in bounds:
         print(f"{name}: FAIL {reason}")
-    log(f"0 passed, {len(BOUNDS)} failed")
+    log(f"0 passed, {len(bounds)} failed")
     return 1
 
 
@@ -71,6 +73,21 @@ def read_mix(path):
     if not any(row["groups"] == "register" for row in rows):
         raise ValueError(f"{path}: no register rows")
     return roles
+
+
+def read_used(path):
+    """Part and cell of each spare that a change used, by instance."""
+    used = {}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.rstrip("\n").split("\t")]
+        if len(fields) != 3 or not all(fields):
+            raise ValueError(f"{path}:{number}: cannot read '{line.strip()}' as instance, part and cell")
+        if fields[0] in used:
+            raise ValueError(f"{path}:{number}: {fields[0]} listed twice")
+        used[fields[0]] = (fields[1], fields[2])
+    return used
 
 
 def design_name(path):
@@ -188,9 +205,11 @@ def describe(member):
     return f"port {pin}" if owner == "PIN" else f"{owner}/{pin}"
 
 
-def check_connections(layout, netlist, spares, mix):
+def check_connections(layout, netlist, spares, mix, used=None):
     problems = []
     checked = 0
+    exempt = 0
+    listed = set(used or ())
     net_of = netlist.net_of
     lef_pins = netlist.lef_pins
 
@@ -201,11 +220,11 @@ def check_connections(layout, netlist, spares, mix):
 
     # Keep tie nets in their group
     for name, spare in sorted(spares.items()):
-        if spare["role"] not in TIE_ROLES:
+        if spare["role"] not in TIE_ROLES or name in listed:
             continue
         net = netlist.output_net(name)
         for owner, pin in layout["nets"].get(net, []):
-            if owner == name:
+            if owner == name or owner in listed:
                 continue
             if (owner not in spares or spares[owner]["group"] != spare["group"]
                     or netlist.direction(owner, pin) != "INPUT"):
@@ -217,33 +236,48 @@ def check_connections(layout, netlist, spares, mix):
         if role in TIE_ROLES:
             continue
         flop = spare["master"].startswith("SDF")
+        faults = []
         for pin, direction in sorted(lef_pins.get(spare["master"], {}).items()):
             if direction not in ("INPUT", "OUTPUT"):
                 continue
-            checked += 1
             net = net_of.get((name, pin))
+
+            # Hold a used spare to its clock, scan enable and scan input alone
+            if name in listed:
+                if flop and pin in SCAN_PINS and pin != "QN":
+                    checked += 1
+                    problems += check_scan_pin(layout, netlist, name, pin, net, mix[role]["groups"])
+                else:
+                    exempt += 1
+                continue
+            checked += 1
             if flop and pin in SCAN_PINS:
-                problems += check_scan_pin(layout, netlist, name, pin, net, mix[role]["groups"])
+                faults += [(fault, False) for fault in check_scan_pin(layout, netlist, name, pin, net,
+                                                                      mix[role]["groups"])]
                 continue
 
             # Leave outputs unconnected
             if direction == "OUTPUT":
                 others = [member for member in layout["nets"].get(net, []) if member != (name, pin)]
                 if others:
-                    problems.append(f"output {name}/{pin} drives net {net} to {describe(others[0])}")
+                    faults.append((f"output {name}/{pin} drives net {net} to {describe(others[0])}", True))
                 continue
 
             # Check inputs against the tie
             wanted = TIE_OF_ROLE[role]
             if net is None:
-                problems.append(f"{name}/{pin} is unconnected, wants the {wanted} of group {spare['group']}")
+                faults.append((f"{name}/{pin} is unconnected, wants the {wanted} of group {spare['group']}", True))
                 continue
             driver = netlist.driver(net)
             tie = spares.get(driver[0]) if driver else None
             if tie is None or tie["group"] != spare["group"] or tie["role"] != wanted:
-                problems.append(f"{name}/{pin} on net {net} is driven by {describe(driver)}, not the {wanted} "
-                                f"of group {spare['group']}")
-    return list(dict.fromkeys(problems)), checked
+                faults.append((f"{name}/{pin} on net {net} is driven by {describe(driver)}, not the {wanted} "
+                               f"of group {spare['group']}", True))
+
+        # Say where a spare in use is missing from the list
+        hint = f", and the used list leaves {name} out" if used is not None else ""
+        problems += [fault + (hint if tied else "") for fault, tied in faults]
+    return list(dict.fromkeys(problems)), checked, exempt
 
 
 def check_scan_pin(layout, netlist, name, pin, net, groups):
@@ -329,18 +363,23 @@ def check_mix(groups, spares, mix, unreadable, components, sizes, dbu, results):
                    f"{len(register_groups)} group{'' if len(register_groups) == 1 else 's'})")
 
 
-def check_reach(components, spares, sizes, classes, dbu, results):
+def check_reach(components, spares, sizes, classes, dbu, results, used=None):
     problems = []
     logic = []
+    listed = set(used or ())
+
+    # Count a used spare as logic, which needs a spare in reach like any other cell
     for name, component in components.items():
-        if name in spares or classes.get(component[0]) == "BLOCK" or component[0].startswith(PHYSICAL):
+        if name in spares and name not in listed:
+            continue
+        if classes.get(component[0]) == "BLOCK" or component[0].startswith(PHYSICAL):
             continue
         if component[1] is None:
             problems.append(f"{name} is not placed")
             continue
         logic.append(name)
-    targets = [name for name in spares if components[name][1] is not None]
-    problems += [f"spare cell {name} is not placed" for name in sorted(set(spares) - set(targets))]
+    targets = [name for name in spares if components[name][1] is not None and name not in listed]
+    problems += [f"spare cell {name} is not placed" for name in sorted(set(spares) - set(targets) - listed)]
     if not logic or not targets:
         problems.append("no placed logic cells or no placed spare cells to measure")
         results.report("reach", problems, f"(limit {REACH_UM:.0f} um)")
@@ -358,7 +397,8 @@ def check_reach(components, spares, sizes, classes, dbu, results):
     results.report("reach", problems, (
         f"worst {found[worst][1]:.2f} um at {logic[worst]} ({components[logic[worst]][0]}), nearest group {group}, "
         f"50/90/100th percentiles {percentile(ordered, 50):.2f}/{percentile(ordered, 90):.2f}/"
-        f"{percentile(ordered, 100):.2f} um, {len(far)} of {len(logic)} cells over the limit of {REACH_UM:.0f} um"))
+        f"{percentile(ordered, 100):.2f} um, {len(far)} of {len(logic)} cells over the limit of {REACH_UM:.0f} um"
+        + ("" if used is None else f", {len(targets)} unused spares")))
 
 
 def check_area(components, spares, sizes, classes, results):
@@ -372,7 +412,7 @@ def check_area(components, spares, sizes, classes, results):
                    f"{share:.3f}%, limit {AREA_LIMIT_PCT:.0f}%")
 
 
-def check_chains(layout, netlist, spares, results):
+def check_chains(layout, netlist, spares, results, used=None):
     chains = [{"number": int(re.search(r"\d+", chain["port"]).group()), "start": chain["start"],
                "flops": chain["flops"], "complete": chain["end"] is not None}
               for chain in check_floorplan.trace_chains(layout, netlist.lef_pins)[0]]
@@ -395,6 +435,8 @@ def check_chains(layout, netlist, spares, results):
     # Place each spare flop
     for name in flops:
         leaf = netlist.net_of.get((name, "CLK"), "unconnected")
+        if used and name in used:
+            leaf += f", used for {'/'.join(used[name])}"
         if name in places:
             number, position, length, complete = places[name]
             print(f"    {name}: chain {number} position {position} of {length}, clock leaf {leaf}")
@@ -409,10 +451,129 @@ def check_chains(layout, netlist, spares, results):
     return places
 
 
+def scan_loads(layout, netlist, name):
+    """Scan inputs and scan_out ports that a flop's QN reaches past buffers."""
+    ends = ends_past_buffers(layout, netlist, netlist.net_of.get((name, "QN")))
+    return sorted(end for end in ends if (end[0] == "PIN" and end[1].startswith("scan_out["))
+                  or (end[0] != "PIN" and end[1] == "SI" and netlist.master(end[0]).startswith("SDF")))
+
+
+def connection(layout, netlist, name, pin):
+    """The net on a pin and every pin on that net."""
+    net = netlist.net_of.get((name, pin))
+    return net, sorted(layout["nets"].get(net, []))
+
+
+def placement(component, dbu):
+    if component[1] is None:
+        return f"{component[0]}, not placed"
+    return f"{component[0]} at ({component[1] / dbu:.3f}, {component[2] / dbu:.3f}) {component[3]}"
+
+
+def check_used(layout, netlist, start, start_netlist, spares, used, results):
+    problems = []
+    components = layout["components"]
+    dbu = layout["dbu"]
+
+    # Find each listed name among the spares
+    for name in sorted(used, key=check_floorplan.natural_key):
+        if name in spares:
+            continue
+        if name in components:
+            problems.append(f"{name} ({components[name][0]}) is listed as used but is no spare cell")
+        else:
+            problems.append(f"{name} is listed as used but is no instance of the layout")
+
+    # Keep every spare cell where the start layout has it, since a metal change moves no cell
+    for name in sorted(spares, key=check_floorplan.natural_key):
+        before = start["components"].get(name)
+        if before is None:
+            problems.append(f"{name} is not in the start layout")
+        elif before != components[name]:
+            problems.append(f"{name} is {placement(components[name], dbu)}, in the start layout "
+                            f"{placement(before, dbu)}")
+
+    # Find a listed spare whose every pin is connected as in the start layout, which the change did not use
+    for name in sorted((name for name in used if name in spares), key=check_floorplan.natural_key):
+        pins = [pin for pin, direction in netlist.lef_pins.get(spares[name]["master"], {}).items()
+                if direction in ("INPUT", "OUTPUT")]
+        if all(connection(start, start_netlist, name, pin) == connection(layout, netlist, name, pin)
+               for pin in pins):
+            problems.append(f"{name} is listed as used but is connected as in the start layout")
+
+    # Keep each used flop on its clock leaf, its scan enable and its place in the chain
+    flops = sorted((name for name in used if name in spares and spares[name]["master"].startswith("SDF")),
+                   key=check_floorplan.natural_key)
+    for name in flops:
+        for pin in ("CLK", "SE"):
+            before = start_netlist.net_of.get((name, pin))
+            after = netlist.net_of.get((name, pin))
+            if before != after:
+                problems.append(f"used flop {name}/{pin} is on net {after}, in the start layout on {before}")
+        before = source_past(start_netlist, start_netlist.net_of.get((name, "SI")), REPEATERS)
+        after = source_past(netlist, netlist.net_of.get((name, "SI")), REPEATERS)
+        if before != after:
+            problems.append(f"used flop {name}/SI traces back to {describe(after)}, in the start layout to "
+                            f"{describe(before)}")
+        before = scan_loads(start, start_netlist, name)
+        after = scan_loads(layout, netlist, name)
+        if before != after:
+            problems.append(f"used flop {name}/QN reaches the scan pins {', '.join(map(describe, after)) or 'none'}, "
+                            f"in the start layout {', '.join(map(describe, before)) or 'none'}")
+    found = [name for name in used if name in spares]
+    groups = sorted({spares[name]["group"] for name in found})
+    results.report(USED_BOUND, problems, f"({len(found)} of {len(used)} listed spares found in {len(groups)} "
+                   f"group{'' if len(groups) == 1 else 's'}, {len(spares)} spare cells against their start places, "
+                   f"{len(flops)} used flop{'' if len(flops) == 1 else 's'} held to the start layout's clock leaf, "
+                   "scan enable and chain links)")
+
+
+def print_left(groups, spares, used, mix):
+    masters = list(dict.fromkeys(row["master"] for row in mix.values()))
+    titles = [master.split("_ASAP7")[0] for master in masters]
+    width = max(len(title) for title in titles) + 1
+    log("spares left of each master in each group")
+    print("    group" + "".join(f"{title:>{width}}" for title in titles) + f"{'used':>{width}}")
+    left_total = [0] * len(masters)
+    used_total = [0] * len(masters)
+    for group, names in sorted(groups.items()):
+        left = [0] * len(masters)
+        for name in names:
+            index = masters.index(spares[name]["master"])
+            if name in used:
+                used_total[index] += 1
+            else:
+                left[index] += 1
+                left_total[index] += 1
+        taken = sum(1 for name in names if name in used)
+        print(f"    {group:5}" + "".join(f"{count:>{width}}" for count in left) + f"{taken:>{width}}")
+    print("    left " + "".join(f"{count:>{width}}" for count in left_total))
+    print("    used " + "".join(f"{count:>{width}}" for count in used_total) + f"{sum(used_total):>{width}}")
+
+
+def read_layout(path, sizes):
+    """A layout with its nets, or the reason it cannot be read."""
+    log(f"reading {path}")
+    layout = check_floorplan.read_def(path, with_nets=True)
+    layout["design"] = design_name(path)
+    absent = [part for part in ("dbu", "die", "design") if not layout.get(part)]
+    absent += [part for part in ("components", "pins", "nets") if not layout[part]]
+    if absent:
+        return None, f"no {absent[0]} read from {path}"
+    unknown = sorted({component[0] for component in layout["components"].values() if component[0] not in sizes})
+    if unknown:
+        return None, f"{len(unknown)} masters without a LEF view, such as {unknown[0]}"
+    return layout, None
+
+
 def read_inputs(args):
-    """The mix, the cell views and the layout, or the reason they cannot be read."""
+    """The mix, the cell views, the layout, and the used spares with the start layout, or the reason they
+    cannot be read."""
+    if bool(args.used) != bool(args.start):
+        return None, "--used and --start go together"
     lef_paths = [check_floorplan.LEF_DIR / name for name in check_floorplan.CELL_LEFS + check_floorplan.MACRO_LEFS]
-    missing = [str(path) for path in [Path(args.def_file), Path(args.mix)] + lef_paths if not path.exists()]
+    given = [Path(args.def_file), Path(args.mix)] + [Path(path) for path in (args.used, args.start) if path]
+    missing = [str(path) for path in given + lef_paths if not path.exists()]
     if missing:
         return None, f"missing input {missing[0]}"
     try:
@@ -420,18 +581,23 @@ def read_inputs(args):
     except ValueError as error:
         return None, f"unreadable mix, {error}"
     log(f"mix of {len(mix)} roles from {args.mix}")
+    used = None
+    if args.used:
+        try:
+            used = read_used(Path(args.used))
+        except ValueError as error:
+            return None, f"unreadable used list, {error}"
+        log(f"{len(used)} used spare{'' if len(used) == 1 else 's'} listed in {args.used}")
     sizes, classes, lef_pins = check_floorplan.read_lef_sizes(lef_paths)
-    log(f"reading {args.def_file}")
-    layout = check_floorplan.read_def(args.def_file, with_nets=True)
-    layout["design"] = design_name(args.def_file)
-    absent = [part for part in ("dbu", "die", "design") if not layout.get(part)]
-    absent += [part for part in ("components", "pins", "nets") if not layout[part]]
-    if absent:
-        return None, f"no {absent[0]} read from {args.def_file}"
-    unknown = sorted({component[0] for component in layout["components"].values() if component[0] not in sizes})
-    if unknown:
-        return None, f"{len(unknown)} masters without a LEF view, such as {unknown[0]}"
-    return (mix, sizes, classes, lef_pins, layout), None
+    layout, reason = read_layout(args.def_file, sizes)
+    if reason:
+        return None, reason
+    start = None
+    if args.start:
+        start, reason = read_layout(args.start, sizes)
+        if reason:
+            return None, f"start layout: {reason}"
+    return (mix, used, sizes, classes, lef_pins, layout, start), None
 
 
 def main():
@@ -439,14 +605,16 @@ def main():
     parser.add_argument("def_file", help="final layout (DEF)")
     parser.add_argument("--mix", required=True, help="spare cell mix of a group (tsv)")
     parser.add_argument("--table", help="CSV table of the spare cells to write")
+    parser.add_argument("--used", help="spares that a change used (tsv: instance, part, cell)")
+    parser.add_argument("--start", help="layout before the change (DEF), with --used")
     args = parser.parse_args()
     started = time.time()
 
     # Read the inputs
     inputs, reason = read_inputs(args)
     if reason:
-        return fail_all(reason)
-    mix, sizes, classes, lef_pins, layout = inputs
+        return fail_all(reason, with_used=bool(args.used or args.start))
+    mix, used, sizes, classes, lef_pins, layout, start = inputs
     dbu = layout["dbu"]
     components = layout["components"]
     log(f"{layout['design']}: {len(components)} components, {len(layout['nets'])} nets")
@@ -469,20 +637,30 @@ def main():
     if not groups:
         if args.table:
             write_table(args.table, layout["design"], args.def_file, [])
-        return fail_all("no spare cell groups" + (f", {len(unreadable)} unreadable spare names" if unreadable else ""))
+        return fail_all("no spare cell groups" + (f", {len(unreadable)} unreadable spare names" if unreadable else ""),
+                        with_used=used is not None)
 
     # Check the bounds
     results = check_floorplan.Results(prefix="")
     check_mix(groups, spares, mix, unreadable, components, sizes, dbu, results)
-    log("measuring the reach of the spare cells")
-    check_reach(components, spares, sizes, classes, dbu, results)
+    log("measuring the reach of the spare cells" + ("" if used is None else " left unused"))
+    check_reach(components, spares, sizes, classes, dbu, results, used)
     check_area(components, spares, sizes, classes, results)
     log("checking the spare pins")
     netlist = check_floorplan.Netlist(layout, lef_pins)
-    problems, checked = check_connections(layout, netlist, spares, mix)
-    results.report("connections", problems, f"({checked} spare pins besides the ties, {len(problems)} faults)")
+    problems, checked, exempt = check_connections(layout, netlist, spares, mix, used)
+    exempted = "" if used is None else f", {exempt} pins of used spares exempt"
+    results.report("connections", problems, f"({checked} spare pins besides the ties{exempted}, "
+                   f"{len(problems)} faults)")
+
+    # Compare the used spares with the start layout
+    if used is not None:
+        log(f"comparing the used spares with {args.start}")
+        start_netlist = check_floorplan.Netlist(start, lef_pins)
+        check_used(layout, netlist, start, start_netlist, spares, used, results)
+        print_left(groups, spares, used, mix)
     log("tracing the scan chains")
-    places = check_chains(layout, netlist, spares, results)
+    places = check_chains(layout, netlist, spares, results, used)
 
     # Write the table
     if args.table:
@@ -495,7 +673,8 @@ def main():
                          "" if component[1] is None else f"{component[1] / dbu:.3f}",
                          "" if component[2] is None else f"{component[2] / dbu:.3f}",
                          netlist.net_of.get((name, "CLK"), "") if flop else "",
-                         place[0] if place else "", place[1] if place else ""])
+                         place[0] if place else "", place[1] if place else "",
+                         "/".join(used[name]) if used and name in used else "unused"])
         write_table(args.table, layout["design"], args.def_file, rows)
 
     log(f"{results.passed} passed, {results.failed} failed in {time.time() - started:.1f} s")
