@@ -16,6 +16,7 @@ include eco/revision_1/revision_1.mk
 include tools/flow.mk
 include tools/views.mk
 include tools/tools.mk
+include tools/eco.mk
 include tools/reports.mk
 include scripts/checks.mk
 
@@ -35,9 +36,11 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early_$(LEVEL)
 
-# Constraints of revision 1 on its reference netlist, which is never placed
+# Constraints of both revision 1 levels on their reference netlist, which is never placed
 early-revision-1: $(REVISION_1_NETLIST)
-	signoff run signoff/lpddr6_mc_rev1.toml --early $(REVISION_1_NETLIST) --out build/signoff/early_lpddr6_mc_rev1
+	@failed=0; for level in lpddr6_mc_rev1 lpddr6_mc_short_rev1; do \
+		signoff run signoff/$$level.toml --early $(REVISION_1_NETLIST) --out build/signoff/early_$$level || failed=1; \
+	done; exit $$failed
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACED_DEF)

@@ -34,7 +34,11 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 $(CHECKS_DIR)/scan_cells.v: $(SCAN_NETLIST) scripts/liberty_models.py
 	python3 scripts/liberty_models.py --netlist $< $(CHECK_CELL_ARGUMENTS) -o $@
 
-$(CHECKS_DIR)/synth_cells.v: $(SYNTH_NETLIST) scripts/liberty_models.py
+# Four-state reset runs on the RTL of RESET_DESIGN and on RESET_NETLIST, revision 0's by default
+RESET_DESIGN ?= design.json
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+
+$(CHECKS_DIR)/synth_cells.v: $(RESET_NETLIST) scripts/liberty_models.py
 	python3 scripts/liberty_models.py --netlist $< $(CHECK_CELL_ARGUMENTS) -o $@
 
 $(CHECKS_DIR)/rtl_cells.v: $(RTL_FILES) scripts/liberty_models.py
@@ -82,10 +86,11 @@ RESET_RUNS := $(foreach design,rtl synth,$(foreach order,$(RESET_ORDERS),$(CHECK
 RESET_BAD_INPUT := tests/cases/reset_b_gate_without_reset.patch
 
 $(CHECKS_DIR)/reset/rtl_%/files.f: $(CHECKS_DIR)/rtl_cells.v FORCE
-	python3 scripts/reset_unknowns.py prepare --cells $< $(CHECK_MODEL_ARGUMENTS) --release $* --out $(@D)
+	python3 scripts/reset_unknowns.py prepare --design $(RESET_DESIGN) --cells $< $(CHECK_MODEL_ARGUMENTS) --release $* \
+		--out $(@D)
 
-$(CHECKS_DIR)/reset/synth_%/files.f: $(SYNTH_NETLIST) $(CHECKS_DIR)/synth_cells.v FORCE
-	python3 scripts/reset_unknowns.py prepare --netlist $(SYNTH_NETLIST) --cells $(CHECKS_DIR)/synth_cells.v \
+$(CHECKS_DIR)/reset/synth_%/files.f: $(RESET_NETLIST) $(CHECKS_DIR)/synth_cells.v FORCE
+	python3 scripts/reset_unknowns.py prepare --netlist $(RESET_NETLIST) --cells $(CHECKS_DIR)/synth_cells.v \
 		$(CHECK_MODEL_ARGUMENTS) --release $* --out $(@D)
 
 $(CHECKS_DIR)/reset/bad_%/files.f: $(CHECKS_DIR)/rtl_cells.v FORCE
@@ -161,3 +166,20 @@ check-figures:
 check-figures-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,python3 scripts/bench_figures.py tests/cases/figures_bad_run.log,printed by no log)
+
+# Revision 1's own checks: the final-layout checks, the supply wiring against release 1.2 and the four-state
+# reset of the patched RTL and of the reference netlist
+ECO_CHECKS_DIR := $(CHECKS_DIR)/final/$(OUTLINE)_$(ECO_VARIANT)
+
+.PHONY: eco-checks eco-check-reset
+eco-checks:
+	$(MAKE) --no-print-directory checks-final OUTLINE=$(OUTLINE) FINAL_DEF=$(ECO_DEF) \
+		FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		SPARE_USED=$(ECO_WORK)/spare_use.tsv SPARE_START=$(FINAL_DEF)
+	$(MAKE) --no-print-directory check-power-grid OUTLINE=$(OUTLINE) POWER_GRID_START=$(FINAL_DEF) \
+		POWER_GRID_FINAL=$(ECO_DEF) POWER_GRID_DIR=$(ECO_CHECKS_DIR)
+	$${PYTHON_EXE:-python3} eco/revision_1/mask_diff.py $(FINAL_GDS) $(ECO_GDS) | tee $(ECO_CHECKS_DIR)/masks.log
+
+eco-check-reset: $(REVISION_1_NETLIST)
+	$(MAKE) --no-print-directory check-reset CHECKS_DIR=$(CHECKS_DIR)/$(ECO_VARIANT) RESET_DESIGN=$(REVISION_1_DESIGN) \
+		RESET_NETLIST=$(REVISION_1_NETLIST) RTL_FILES="$(REVISION_1_RTL_FILES)"

@@ -57,7 +57,7 @@ def prepare(args):
         design = [args.netlist]
         top_file = args.netlist
     else:
-        description = json.loads((PROJECT / "design.json").read_text())
+        description = json.loads(Path(args.design).read_text())
         design = description["files"]
         top_file = next(name for name in design if Path(name).stem == description["top"])
     if args.bad_input:
@@ -173,6 +173,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     setup = commands.add_parser("prepare", help="write the file list of one run")
     setup.add_argument("--netlist", help="simulate this netlist instead of the RTL")
+    setup.add_argument("--design", default=str(PROJECT / "design.json"), help="design description of the RTL")
     setup.add_argument("--cells", required=True, help="cell models")
     setup.add_argument("--model", action="append", default=[], help="a macro model")
     setup.add_argument("--release", choices=ORDERS, required=True)

@@ -1,9 +1,93 @@
-# LPDDR6 channel slice, revision 1 at RTL
+# LPDDR6 channel slice, revision 1 in metal on the main outline
 include = ["signoff/lpddr6_mc.limits.toml", "signoff/lpddr6_mc_common.toml"]
 name = "lpddr6_mc_rev1"
 
 # patched copy that make revision-1 writes
 design = "build/revision_1/design.json"
 
+# final layout of make eco; -D layout=PATH.def without the suffix judges another, such as the change before routing
+[vars]
+layout = "build/layout/main/results/asap7/lpddr6_mc/revision_1/6_final"
+
 [files]
 synth = "build/revision_1/synth/lpddr6_mc.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# metal-only change of release 1.2's final layout of this outline
+[frozen]
+start = "build/layout/main/results/asap7/lpddr6_mc/base/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
+reason = "revision 1 is made in metal alone on the spare cells of this layout"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# power on the sustained workload at most 1% above release 1.2's (89.30 mW)
+[[goal]]
+figure = "power_mw"
+max = 90.19
+
+# Feed points of the supply mesh for static IR analysis
+[power]
+# Bump sites from 3_3_place_gp.def, written by scripts/bump_sites.py
+# 16 um pads on M9 in 1 row(s) at a pitch of 21.6 um, 3 points on each stripe under a pad
+# VDD: 8 bumps at x 8.8, 52.0, 95.2, 138.4, 203.2, 246.4, 289.6, 332.8 (y 38.7), 72 points
+sources.VDD = [
+    ["M9", 4.78, 32.745], ["M9", 4.78, 38.745], ["M9", 4.78, 44.745], ["M9", 10.18, 32.745],
+    ["M9", 10.18, 38.745], ["M9", 10.18, 44.745], ["M9", 15.58, 32.745], ["M9", 15.58, 38.745],
+    ["M9", 15.58, 44.745], ["M9", 47.98, 32.745], ["M9", 47.98, 38.745], ["M9", 47.98, 44.745],
+    ["M9", 53.38, 32.745], ["M9", 53.38, 38.745], ["M9", 53.38, 44.745], ["M9", 58.78, 32.745],
+    ["M9", 58.78, 38.745], ["M9", 58.78, 44.745], ["M9", 91.18, 32.745], ["M9", 91.18, 38.745],
+    ["M9", 91.18, 44.745], ["M9", 96.58, 32.745], ["M9", 96.58, 38.745], ["M9", 96.58, 44.745],
+    ["M9", 101.98, 32.745], ["M9", 101.98, 38.745], ["M9", 101.98, 44.745], ["M9", 134.38, 32.745],
+    ["M9", 134.38, 38.745], ["M9", 134.38, 44.745], ["M9", 139.78, 32.745], ["M9", 139.78, 38.745],
+    ["M9", 139.78, 44.745], ["M9", 145.18, 32.745], ["M9", 145.18, 38.745], ["M9", 145.18, 44.745],
+    ["M9", 199.18, 32.745], ["M9", 199.18, 38.745], ["M9", 199.18, 44.745], ["M9", 204.58, 32.745],
+    ["M9", 204.58, 38.745], ["M9", 204.58, 44.745], ["M9", 209.98, 32.745], ["M9", 209.98, 38.745],
+    ["M9", 209.98, 44.745], ["M9", 242.38, 32.745], ["M9", 242.38, 38.745], ["M9", 242.38, 44.745],
+    ["M9", 247.78, 32.745], ["M9", 247.78, 38.745], ["M9", 247.78, 44.745], ["M9", 253.18, 32.745],
+    ["M9", 253.18, 38.745], ["M9", 253.18, 44.745], ["M9", 285.58, 32.745], ["M9", 285.58, 38.745],
+    ["M9", 285.58, 44.745], ["M9", 290.98, 32.745], ["M9", 290.98, 38.745], ["M9", 290.98, 44.745],
+    ["M9", 296.38, 32.745], ["M9", 296.38, 38.745], ["M9", 296.38, 44.745], ["M9", 328.78, 32.745],
+    ["M9", 328.78, 38.745], ["M9", 328.78, 44.745], ["M9", 334.18, 32.745], ["M9", 334.18, 38.745],
+    ["M9", 334.18, 44.745], ["M9", 339.58, 32.745], ["M9", 339.58, 38.745], ["M9", 339.58, 44.745],
+]
+# VSS: 9 bumps at x 30.4, 73.6, 116.8, 160.0, 181.6, 224.8, 268.0, 311.2, 354.4 (y 38.7), 81 points
+sources.VSS = [
+    ["M9", 23.68, 32.745], ["M9", 23.68, 38.745], ["M9", 23.68, 44.745], ["M9", 29.08, 32.745],
+    ["M9", 29.08, 38.745], ["M9", 29.08, 44.745], ["M9", 34.48, 32.745], ["M9", 34.48, 38.745],
+    ["M9", 34.48, 44.745], ["M9", 66.88, 32.745], ["M9", 66.88, 38.745], ["M9", 66.88, 44.745],
+    ["M9", 72.28, 32.745], ["M9", 72.28, 38.745], ["M9", 72.28, 44.745], ["M9", 77.68, 32.745],
+    ["M9", 77.68, 38.745], ["M9", 77.68, 44.745], ["M9", 110.08, 32.745], ["M9", 110.08, 38.745],
+    ["M9", 110.08, 44.745], ["M9", 115.48, 32.745], ["M9", 115.48, 38.745], ["M9", 115.48, 44.745],
+    ["M9", 120.88, 32.745], ["M9", 120.88, 38.745], ["M9", 120.88, 44.745], ["M9", 153.28, 32.745],
+    ["M9", 153.28, 38.745], ["M9", 153.28, 44.745], ["M9", 158.68, 32.745], ["M9", 158.68, 38.745],
+    ["M9", 158.68, 44.745], ["M9", 164.08, 32.745], ["M9", 164.08, 38.745], ["M9", 164.08, 44.745],
+    ["M9", 174.88, 32.745], ["M9", 174.88, 38.745], ["M9", 174.88, 44.745], ["M9", 180.28, 32.745],
+    ["M9", 180.28, 38.745], ["M9", 180.28, 44.745], ["M9", 185.68, 32.745], ["M9", 185.68, 38.745],
+    ["M9", 185.68, 44.745], ["M9", 218.08, 32.745], ["M9", 218.08, 38.745], ["M9", 218.08, 44.745],
+    ["M9", 223.48, 32.745], ["M9", 223.48, 38.745], ["M9", 223.48, 44.745], ["M9", 228.88, 32.745],
+    ["M9", 228.88, 38.745], ["M9", 228.88, 44.745], ["M9", 261.28, 32.745], ["M9", 261.28, 38.745],
+    ["M9", 261.28, 44.745], ["M9", 266.68, 32.745], ["M9", 266.68, 38.745], ["M9", 266.68, 44.745],
+    ["M9", 272.08, 32.745], ["M9", 272.08, 38.745], ["M9", 272.08, 44.745], ["M9", 304.48, 32.745],
+    ["M9", 304.48, 38.745], ["M9", 304.48, 44.745], ["M9", 309.88, 32.745], ["M9", 309.88, 38.745],
+    ["M9", 309.88, 44.745], ["M9", 315.28, 32.745], ["M9", 315.28, 38.745], ["M9", 315.28, 44.745],
+    ["M9", 347.68, 32.745], ["M9", 347.68, 38.745], ["M9", 347.68, 44.745], ["M9", 353.08, 32.745],
+    ["M9", 353.08, 38.745], ["M9", 353.08, 44.745], ["M9", 358.48, 32.745], ["M9", 358.48, 38.745],
+    ["M9", 358.48, 44.745],
+]

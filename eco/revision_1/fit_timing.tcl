@@ -103,6 +103,13 @@ foreach side {0 1} {
     }
 }
 lappend ends "spare flop $flop/D" [pin_of $flop D]
+foreach entry $entries {
+    lassign $entry part instance pin kind
+    if {$kind eq "down"} {
+        lappend ends "[string map {{u_bank_scheduler.u_refresh_control.} {} {u_config_registers.} {} {$_DFF_P_} {}} $instance]/$pin" \
+            [pin_of [string map {{[} {\[} {]} {\]}} $instance] $pin]
+    }
+}
 
 # Report the slack at each end, and where its worst path starts
 proc report_ends {label ends} {
@@ -124,7 +131,7 @@ proc report_entries {label entries} {
     puts [format "fit:   %-10s %-8s %-34s %9s" part kind pin $check]
     foreach entry $entries {
         lassign $entry part instance pin kind
-        if {$kind ni {urgent pending}} {
+        if {$kind ni {urgent pending request down}} {
             continue
         }
         set through [pin_of $instance $pin]
@@ -212,9 +219,9 @@ foreach {name pin} $ends {
 }
 foreach entry $entries {
     lassign $entry part instance pin kind
-    if {$kind eq "urgent"} {
+    if {$kind in {urgent request}} {
         report_checks -path_delay $delay -corner $corner -through [pin_of $instance $pin] -format full_clock_expanded \
-            -fields {capacitance slew} -digits 1 > $reports/${corner}_change_${part}_urgent.rpt
+            -fields {capacitance slew} -digits 1 > $reports/${corner}_change_${part}_${kind}_$pin.rpt
     }
 }
 puts "fit: path reports in $reports"

@@ -18,7 +18,7 @@ revision-1: $(REVISION_1_DESIGN)
 $(REVISION_1_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ echo "patches: $(REVISION_1_PATCHES)"; \
-	   find $(REVISION_1_COPY) eco/revision_1 -type f -not -name '*.pyc' | LC_ALL=C sort | xargs sha256sum; } > $@.$(STAMP_SUFFIX)
+	   { find $(REVISION_1_COPY) -type f -not -name "*.pyc"; ls eco/revision_1/*.patch eco/revision_1/design_file.py; } | LC_ALL=C sort | xargs sha256sum; } > $@.$(STAMP_SUFFIX)
 	@if cmp -s $@.$(STAMP_SUFFIX) $@; then rm $@.$(STAMP_SUFFIX); else mv $@.$(STAMP_SUFFIX) $@; fi
 
 # Copy the frozen files, apply each patch without fuzz, and name the copy in a design file of its own

@@ -47,12 +47,28 @@ CELLS = [
     ("refresh_0", "urgent", "nand", {"A": "anchor:owed3_n_0", "B": "new:eager_far"}, "moved:urgent_0"),
     ("refresh_1", "urgent", "nand", {"A": "anchor:owed3_n_1", "B": "new:eager_far"}, "moved:urgent_1"),
 ]
+
+# The refresh fix of each subchannel gates the sequence's REFA decision (REFRESH & refresh_ready) with the
+# owed count's non-zero term on its way to the command select, and the input that owed_down and the refresh
+# event flag share. The state machine keeps the ungated decision. The second inverter serves only loads that
+# take the decision in true polarity, and is left out where none does.
+for _side in (0, 1):
+    CELLS += [
+        (f"clear_{_side}", "go", "inverter", {"A": f"anchor:go_n_{_side}"}, f"new:go_{_side}"),
+        (f"clear_{_side}", "request_n", "nand", {"A": f"new:go_{_side}", "B": f"anchor:owed_any_{_side}"},
+         f"moved:request_n_{_side}"),
+        (f"clear_{_side}", "request", "inverter", {"A": f"moved:request_n_{_side}"}, f"moved:request_{_side}"),
+        (f"clear_{_side}", "down", "and", {"A": f"anchor:down_{_side}", "B": f"anchor:owed_any_{_side}"},
+         f"moved:down_{_side}"),
+    ]
 CLUSTER_TEXT = {
     "register": "CTRL bit 1 register, its load and reset, and the driver to the scheduler",
     "read_0": "REVISION read, index 3 on read_word[0]",
     "read_1": "CTRL read, refresh_eager on read_word[1]",
     "refresh_0": "eager term of subchannel 0, at the urgent compare",
     "refresh_1": "eager term of subchannel 1, at the urgent compare",
+    "clear_0": "refresh fix of subchannel 0, at the REFA decision",
+    "clear_1": "refresh fix of subchannel 1, at the REFA decision",
 }
 
 
@@ -146,11 +162,17 @@ def mostly_high(values, name):
     return values.random(name) | values.random(name + "#1") | values.random(name + "#2")
 
 
+def mostly_low(values, name):
+    """A bit that is 1 in one vector of four, so that an owed count of zero is common."""
+    return values.random(name) & values.random(name + "#1")
+
+
 def leaf_values():
     rules = [(re.escape(f"{PORT}.hold_address[{bit}]"), index_rule(bit)) for bit in INDEX_BITS]
     rules += [(r"u_(read|write)_queue\.g_entry\[\d+\]\.u_entry\.valid_q", sparse),
               (r".*sync_stages\[1\]", mostly_high),
               (re.escape(REFRESH) + r"\.g_side\[\d\]\.state\[\d\]", mostly_high),
+              (re.escape(REFRESH) + r"\.g_side\[\d\]\.owed\[\d\]", mostly_low),
               (r"scan_en|scan_mode", lambda values, name: 0)]
     return cones.Values(WIDTH, SEED, rules)
 
@@ -245,7 +267,7 @@ def find_anchors(netlist, simulation, model):
         if driver is None or driver[0] == "PORT" or not cones.base_master(netlist.masters[driver[0]]).startswith("INV"):
             raise FitError(f"{sample}/D is not driven by an inverter, so read_word[{bit}] has no inverted net")
         require(f"read_{bit}_n", [netlist.pins[driver[0]]["A"]], f"read_word[{bit}], inverted")
-        anchors[f"read_{bit}_n"]["moved"] = (sample, "D")
+        anchors[f"read_{bit}_n"]["moved"] = [(sample, "D")]
 
     # Find where owed >= URGENT meets the pending term of each subchannel
     for side in (0, 1):
@@ -275,13 +297,103 @@ def find_anchors(netlist, simulation, model):
                 pending_pins.append(other)
         owed_register = netlist.find_register(f"{REFRESH}.g_side[{side}].owed[3]")
         require(f"owed3_n_{side}", [netlist.pins[owed_register]["QN"]], f"owed[3] of subchannel {side}, inverted")
-        anchors[f"urgent_{side}"] = {"nets": [netlist.pins[cell][pin]], "moved": (cell, pin),
+        anchors[f"urgent_{side}"] = {"nets": [netlist.pins[cell][pin]], "moved": [(cell, pin)],
                                      "pending": pending_pins, "text": f"owed >= 4 into the decision of subchannel "
                                      f"{side}, pending on {', '.join(pending_pins) or 'no pin'}"}
     for bit in (0, 1):
-        anchors[f"read_{bit}"] = {"nets": [netlist.pins[samples[bit]]["D"]], "moved": (samples[bit], "D"),
+        anchors[f"read_{bit}"] = {"nets": [netlist.pins[samples[bit]]["D"]], "moved": [(samples[bit], "D")],
                                   "text": f"read_low_sample[{bit}]/D"}
+    find_clear_anchors(netlist, simulation, model, anchors)
     return anchors
+
+
+def fanout_registers(netlist, pins):
+    """Registers, clock gates, macros and ports that the given input pins reach."""
+    ends, seen = set(), set()
+    pending = list(pins)
+    while pending:
+        instance, pin = pending.pop()
+        if instance == "PORT":
+            ends.add(("PORT", pin))
+            continue
+        master = netlist.masters[instance]
+        if netlist.library.is_leaf(master):
+            ends.add((instance, pin))
+            continue
+        for output in netlist.library.outputs(master):
+            net = netlist.pins[instance].get(output)
+            if net and net not in seen:
+                seen.add(net)
+                pending += netlist.loads.get(net, [])
+    return ends
+
+
+def find_clear_anchors(netlist, simulation, model, anchors):
+    """Nets of the refresh fix: the REFA decision in both polarities with the loads that select the command,
+    the owed count's non-zero term, and the input of owed_down and of the refresh event flag."""
+    mask = model.mask
+    flags = [register for register in netlist.registers()
+             if cones.plain(register).startswith(f"{CONFIG}.event_flags[")]
+    for side in (0, 1):
+        state = [model.register(f"{REFRESH}.g_side[{side}].state[{bit}]") for bit in range(3)]
+        ready = model.register(f"{REFRESH}.refresh_ready[{side}]")
+        go = state[2] & (state[1] ^ mask) & state[0] & ready
+        owed_any = 0
+        for bit in range(4):
+            owed_any |= model.owed(side, bit)
+        registers = [netlist.find_register(f"{REFRESH}.g_side[{side}].{name}")
+                     for name in ("state[0]", "state[1]", "state[2]", "owed_down")]
+        cells = set()
+        for register in registers:
+            cells |= netlist.cone([netlist.pins[register]["D"]])[0]
+        nets = sorted({netlist.pins[cell][pin] for cell in cells for pin in netlist.library.outputs(netlist.masters[cell])
+                       if pin in netlist.pins[cell]})
+
+        # Take the decision's nets and split their loads between the state machine and the command select
+        found = {"go_n": [], "request_n": [], "request": []}
+        for net in nets:
+            value = simulation.net(net)
+            if value not in (go, go ^ mask):
+                continue
+            if value == go ^ mask:
+                found["go_n"].append(net)
+            for load in netlist.loads.get(net, []):
+                if load[0] != "PORT" and not netlist.library.is_leaf(netlist.masters[load[0]]) and any(
+                        simulation.net(netlist.pins[load[0]][pin]) in (go, go ^ mask)
+                        for pin in netlist.library.outputs(netlist.masters[load[0]]) if pin in netlist.pins[load[0]]):
+                    continue
+                ends = fanout_registers(netlist, [load])
+                inside = [end for end in ends if cones.plain(end[0]).startswith((REFRESH, CONFIG))]
+                if inside and len(inside) < len(ends):
+                    raise FitError(f"subchannel {side}: {'/'.join(load)} on the REFA decision reaches both the "
+                                   f"refresh state and the command select")
+                if not inside and ends:
+                    found["request_n" if value == go ^ mask else "request"].append(load)
+        if not found["go_n"]:
+            raise FitError(f"subchannel {side}: no net carries the REFA decision, inverted")
+        if not found["request_n"] and not found["request"]:
+            raise FitError(f"subchannel {side}: no load of the REFA decision selects the command")
+        anchors[f"go_n_{side}"] = {"nets": found["go_n"], "text": f"REFRESH & refresh_ready of subchannel {side}, "
+                                   f"inverted"}
+        anchors[f"request_n_{side}"] = {"nets": [], "moved": found["request_n"],
+                                        "text": f"command select loads of the inverted REFA decision, subchannel {side}"}
+        anchors[f"request_{side}"] = {"nets": [], "moved": found["request"],
+                                      "text": f"command select loads of the REFA decision, subchannel {side}"}
+
+        owed_nets = [net for net in nets if simulation.net(net) == owed_any]
+        if not owed_nets:
+            raise FitError(f"subchannel {side}: no net carries owed != 0")
+        anchors[f"owed_any_{side}"] = {"nets": owed_nets, "text": f"owed != 0 of subchannel {side}"}
+
+        # Take owed_down's input and every refresh event flag of the same function
+        down = registers[3]
+        down_value = simulation.pin(down, "D")
+        moved = [(down, "D")] + [(flag, "D") for flag in flags if simulation.pin(flag, "D") == down_value]
+        if len(moved) != 2:
+            raise FitError(f"subchannel {side}: {len(moved) - 1} event flags share owed_down's input, wants 1")
+        anchors[f"down_{side}"] = {"nets": [netlist.pins[down]["D"]], "moved": moved,
+                                   "text": f"owed_down and refresh event flag input of subchannel {side}"}
+        anchors[f"down_{side}"]["nets"] = sorted({netlist.pins[owner][pin] for owner, pin in moved})
 
 
 def index_decodes(netlist, simulation, model):
@@ -328,7 +440,8 @@ class Plan:
             points = []
             for net in anchor["nets"]:
                 members = [netlist.driver[net]] + netlist.loads.get(net, [])
-                points += [(member, places.pin(*member), net) for member in members if member != anchor.get("moved")]
+                points += [(member, places.pin(*member), net) for member in members
+                           if member not in anchor.get("moved", [])]
             self.anchor_points[key] = points
 
     def layout(self, groups, clusters=None):
@@ -378,9 +491,9 @@ class Plan:
         for cluster, label, role, _, output in cells:
             if output.startswith("moved:"):
                 source, where, net = drivers[output]
-                moved = self.anchors[output.split(":", 1)[1]]["moved"]
-                rows.append({"cluster": cluster, "net": net, "from": source, "to": moved,
-                             "um": distance(where, self.places.pin(*moved)), "kind": "moved"})
+                for moved in self.anchors[output.split(":", 1)[1]]["moved"]:
+                    rows.append({"cluster": cluster, "net": net, "from": source, "to": moved,
+                                 "um": distance(where, self.places.pin(*moved)), "kind": "moved"})
         return rows
 
     def need(self, cluster):
@@ -444,25 +557,28 @@ def patch(netlist, chosen, anchors, nets_of_rows):
             net = "eco_r1_" + output.split(":", 1)[1]
             netlist.connect(instance, "Y", net)
             if output.startswith("moved:"):
-                owner, pin = anchors[output.split(":", 1)[1]]["moved"]
-                netlist.connect(owner, pin, net)
+                for owner, pin in anchors[output.split(":", 1)[1]]["moved"]:
+                    netlist.connect(owner, pin, net)
     return flop
 
 
-def check_function(layout, patched, flop, reference_path, library, values):
+def check_function(layout, patched, flop, reference_path, library, values, reached):
     """Compare the changed registers' next state with revision 1's synthesized netlist on the same vectors,
-    before and after the change."""
+    before and after the change. reached names the registers behind the moved pins as well."""
     reference = cones.read_verilog(reference_path, library)
     values.rules.insert(0, (re.escape(cones.plain(flop)),
                             lambda own, name: own.register(f"{CONFIG}.refresh_eager")))
     registers = [(f"{CONFIG}.refresh_eager", flop), (f"{CONFIG}.refresh_enable", None)]
     registers += [(f"{CONFIG}.read_low_sample[{bit}]", None) for bit in (0, 1)]
     registers += [(f"{REFRESH}.g_side[{side}].state[{bit}]", None) for side in (0, 1) for bit in range(3)]
+    listed = {name for name, _ in registers}
+    registers += [(name, None) for name in sorted(reached) if name not in listed]
     released = cones.from_layout(layout, library)
     simulations = [cones.Simulation(released, values), cones.Simulation(patched, values)]
     theirs = cones.Simulation(reference, values)
     print(f"  {'register':56} {'release 1.2':>14} {'with the change':>16}")
     failures = 0
+    unchanged = 0
     for name, instance in registers:
         wanted = theirs.pin(reference.find_register(name), "D")
         counts = []
@@ -470,8 +586,12 @@ def check_function(layout, patched, flop, reference_path, library, values):
             mine = instance or simulation.netlist.find_register(name)
             counts.append(bin(simulation.pin(mine, "D") ^ wanted).count("1"))
         failures += counts[1] > 0
+        if name not in listed and counts == [0, 0]:
+            unchanged += 1
+            continue
         text = [f"differs on {count}" if count else "equal" for count in counts]
         print(f"  {name + '/D':56} {text[0]:>14} {text[1]:>16}")
+    print(f"  {unchanged} more registers behind the moved pins are equal before and after the change")
     print(f"  ({values.width} vectors; the spare flop stands for refresh_eager, whose release 1.2 input is tied low)")
     return failures
 
@@ -510,6 +630,7 @@ def main():
         model = Model(values)
         simulation = cones.Simulation(netlist, values)
         anchors = find_anchors(netlist, simulation, model)
+        CELLS[:] = [cell for cell in CELLS if not cell[4].startswith("moved:") or anchors[cell[4][6:]]["moved"]]
         decodes = index_decodes(netlist, simulation, model)
         spares = read_spares(layout)
         log(f"{len(spares)} spare groups; finding the groups of least wire")
@@ -524,6 +645,10 @@ def main():
     print(f"  {'key':14} {'net':24} {'driver':44} {'x um':>8} {'y um':>7}  function")
     used_nets = {row["net"] for row in rows}
     for key, anchor in anchors.items():
+        if not anchor["nets"]:
+            pins = ", ".join("/".join(pin) for pin in anchor["moved"]) or "none"
+            print(f"  {key:14} {'-':24} {'-':44} {'':8} {'':7}  {anchor['text']}: {pins}")
+            continue
         net = next((net for net in anchor["nets"] if net in used_nets), anchor["nets"][0])
         driver = netlist.driver.get(net)
         where = places.pin(*driver) if driver else (float("nan"), float("nan"))
@@ -594,8 +719,12 @@ def main():
     nets_of_rows = {row["to"]: row["net"] for row in rows}
     patched = cones.from_layout(layout, library)
     flop = patch(patched, chosen, anchors, nets_of_rows)
+    moved = [row["to"] for row in rows if row["kind"] == "moved"]
+    register_set = set(patched.registers())
+    reached = {cones.plain(owner) for owner, pin in fanout_registers(patched, moved)
+               if owner != "PORT" and owner in register_set}
     try:
-        failures = check_function(layout, patched, flop, args.reference, library, values)
+        failures = check_function(layout, patched, flop, args.reference, library, values, reached)
     except (KeyError, ValueError) as error:
         log(f"FAIL: cannot compare with {args.reference}, {error}")
         return 1
@@ -625,12 +754,17 @@ def write_mapping(args, chosen, groups, rows, anchors, layout):
             if role != "flop":
                 table.write(f"connect\t{instance}\tY\teco_r1_{output.split(':', 1)[1]}\t0.00\n")
         for side in (0, 1):
-            cell, pin = anchors[f"urgent_{side}"]["moved"]
+            cell, pin = anchors[f"urgent_{side}"]["moved"][0]
             table.write(f"entry\trefresh_{side}\t{cell}\t{pin}\turgent\n")
             for other in anchors[f"urgent_{side}"]["pending"]:
                 table.write(f"entry\trefresh_{side}\t{cell}\t{other}\tpending\n")
+        for side in (0, 1):
+            for key, kind in ((f"request_n_{side}", "request"), (f"request_{side}", "request"),
+                              (f"down_{side}", "down")):
+                for owner, pin in anchors[key]["moved"]:
+                    table.write(f"entry\tclear_{side}\t{owner}\t{pin}\t{kind}\n")
         for bit in (0, 1):
-            owner, pin = anchors[f"read_{bit}"]["moved"]
+            owner, pin = anchors[f"read_{bit}"]["moved"][0]
             table.write(f"entry\tread_{bit}\t{owner}\t{pin}\tread\n")
         table.write(f"entry\tregister\t{chosen[('register', 'eager')]}\tD\tregister\n")
     log(f"wrote {path}")
