@@ -52,8 +52,10 @@ model:
 
 # Both outlines from the RTL to GDS and their hand-off views, the project's own checks on each outline's final
 # netlist and DEF, the hold buffer report, and the whole sign-off of each level. The short outline is placed
-# from the same netlist after the main one, since its pin check compares the two. Every step runs, and the
-# target fails at the end if any step failed. RELEASE=1 runs the sign-off with its release bars.
+# from the same netlist after the main one, since its pin check compares the two. Revision 1 then follows on
+# each outline: its patched copy and reference netlist, the four-state reset of both, the metal ECO on the
+# final database with its views, its own checks and its sign-off level. Every step runs, and the target fails
+# at the end if any step failed. RELEASE=1 runs the sign-off with its release bars.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
 signoff:
@@ -66,6 +68,12 @@ signoff:
 	run $(MAKE) final views check-floorplan OUTLINE=short; \
 	run $(MAKE) checks-final hold-classes OUTLINE=short; \
 	run signoff run signoff/lpddr6_mc_short.toml $(SIGNOFF_FLAGS); \
+	run $(MAKE) revision-1 revision-1-synth eco-check-reset; \
+	run $(MAKE) eco eco-checks OUTLINE=main; \
+	run signoff run signoff/lpddr6_mc_rev1.toml $(SIGNOFF_FLAGS); \
+	run $(MAKE) check-figures FIGURE_LOGS=build/signoff/lpddr6_mc_rev1/bench; \
+	run $(MAKE) eco eco-checks OUTLINE=short; \
+	run signoff run signoff/lpddr6_mc_short_rev1.toml $(SIGNOFF_FLAGS); \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
