@@ -12,7 +12,7 @@ ECO_SCRIPTS := eco/revision_1/spare_fit.py eco/revision_1/cones.py eco/revision_
 ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_START=$(CURDIR)/$(LAYOUT_RESULTS) ECO_WORK=$(CURDIR)/$(ECO_WORK) \
 	LOG_DIR=$(CURDIR)/$(ECO_WORK)/logs REPORTS_DIR=$(CURDIR)/$(ECO_WORK)/reports run
 
-.PHONY: eco eco-start eco-prove eco-views eco-picture
+.PHONY: eco eco-start eco-prove eco-views eco-timing
 
 # Hold the start to release 1.2's final DEF and netlist, so that the ECO never runs on another layout
 eco-start:
@@ -96,3 +96,14 @@ eco-views: $(ECO_GDS)
 		--used $(ECO_WORK)/spare_use.tsv --start $(FINAL_DEF) > $(ECO_VIEWS_DIR)/work/spare_cells.log
 	@for view in $(VIEWS); do test -s $(ECO_VIEWS_DIR)/$$view || { echo "eco: $$view was not written"; exit 1; }; done
 	@$(MAKE) --no-print-directory views-read OUTLINE=$(OUTLINE) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+# Slack through each used spare on the level's sign-off extraction, one corner per session
+eco-timing:
+	@test -s build/signoff/$(ECO_LEVEL)/parasitics/SS.spef || { echo "eco: run the sign-off of $(ECO_LEVEL) first"; exit 1; }
+	mkdir -p $(ECO_WORK)/reports
+	for corner in slow fast; do \
+		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/revision_1/eco_timing.tcl RUN_LOG_NAME_STEM=timing_$$corner CORNERS=$$corner \
+			ECO_SDC=$(CURDIR)/constraints/lpddr6_mc_func.sdc ECO_PARASITICS=$(CURDIR)/build/signoff/$(ECO_LEVEL)/parasitics \
+			> /dev/null; \
+		grep '^eco:' $(ECO_WORK)/logs/timing_$$corner.log; \
+	done
