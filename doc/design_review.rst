@@ -19,7 +19,10 @@ scripts, and H8 from the layouts of run 015. R19 to R25 come from a reading
 of the revision 1 plan (eager refresh and a REVISION register, made later in
 metal alone on the spares) against the sign-off command's rules, the frozen
 testbench and the flow's spare cell scripts, and F20 from a reading of the
-refresh control while revision 1 was specified.
+refresh control while revision 1 was specified. R26 to R33 come from a
+reading of the plan for the metal ECO of revision 1, with F20 added to it,
+against the sign-off command's rules, the fit, the refresh control, the
+locked testbench and the flow's ECO and spare scripts.
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +619,7 @@ refresh control while revision 1 was specified.
      - The ECO lifts dont_touch only on the cells and tie nets that it takes,
        sets it again on tie nets that still feed unused spares, and prints
        both lists.
-     - planned: the ECO's log lines in its run record
+     - the ECO's log lines in run 018
    * - R24
      - A register-port reset keeps every register, so a test that expects
        CTRL to read 1 at the first access after each reset is wrong after
@@ -636,15 +639,100 @@ refresh control while revision 1 was specified.
      - The supply nets' special wiring of revision 1 is compared with
        revision 0's by a short check of the project's own, seen to fail once
        on a changed copy.
-     - planned: that check in ``make signoff`` for both outlines of the ECO
+     - ``make eco-checks`` on both outlines (in ``make signoff``), run 018;
+       ``make check-power-grid-bad`` shows it failing on a moved strap
+   * - R26
+     - A reference netlist synthesized anew is built differently all over
+       the block, and ``rtl`` already leaves 7 compare points of the address
+       lane's stage estimate to random runs, so ``equiv`` of the ECO'd
+       netlist, which keeps revision 0's structure, can leave points
+       undecided in logic the change never reaches.
+     - serious
+     - Prove ``equiv`` and ``rtl`` on revision 0's final netlist with the
+       fit's change made, before any routing, and keep revision 0's
+       structure in the reference only if that fails.
+     - ``make eco-prove`` on both outlines, run 018: ``equiv`` proved every
+       point against the reference synthesized anew, so the reference is
+       the plain synthesis of the patched RTL
+   * - R27
+     - Sign-off's DRC checks a fifth of the windows by a draw that does not
+       follow the change, so most of the ECO's new wire can pass unchecked.
+     - serious
+     - Run sign-off's DRC again with other draws until the windows that the
+       changed nets cross are checked, as far as the report shows, and
+       record the seeds and what stays unchecked. The router's count stays 0.
+     - ``make eco-drc-windows`` over the seeded runs, run 018
+   * - R28
+     - A manifest that holds the start by the SHA-256 of its GDS never
+       matches, because the GDS writer stamps the write time.
+     - serious
+     - The manifest holds the final DEF and netlist; the GDS is held by the
+       layer comparison of the masks.
+     - ``make eco-start`` passing on the rebuilt layouts and stopping on a
+       changed copy, run 018
+   * - R29
+     - F20 needs the REFRESH_EN writes to land inside one sequence, which a
+       bench case at the default timing cannot reach through the register
+       port, and the same window lets a REFA out after a completed clear,
+       which the interface forbade in one sentence and allowed in another.
+     - serious
+     - The interface settles the rule. The bench reaches both cases through
+       the register port with a longer tRP, clear alone and clear then set,
+       under traffic and idle.
+     - ``refresh_bench.patch`` failing on revision 0 and on the first three
+       patches, passing on all six, run 018
+   * - R30
+     - The bench knows only when an access ends, up to about 45 cycles after
+       its write takes effect, so a restart check that counts from the end of
+       the access fails the correct RTL.
+     - serious
+     - A check that something may not happen before a write's effect counts
+       from ``reg_req``, one that it must happen by a bound from the end of
+       the access.
+     - the six-patch bench passing every run, and the five-patch bench
+       failing, run 018
+   * - R31
+     - CI runs ``--early`` on every level, and the new level
+       ``lpddr6_mc_short_rev1`` fails it on the reference netlist for the
+       same two scan-port exceptions as ``lpddr6_mc_rev1``.
+     - minor
+     - CI runs the early check of both revision 1 levels, and the new level
+       has a tool row of its own in ``signoff/pending``.
+     - CI log (``early-revision-1``)
+   * - R32
+     - Routing only the changed nets forbids the known remedy for a route
+       that stops on a pin without access (rerouting other nets), and the
+       router moves neighbouring wires and clock trunks unless they are held.
+     - minor
+     - Every other net's wiring is held as special wiring; nets that the
+       router must route again are freed near its violations, listed and
+       counted.
+     - ECO log and ``nets_rerouted`` of ``[frozen]``, run 018
+   * - R33
+     - The spare check's reach counted used spares, and the fit gave no count
+       of spares left per master, so a second change could find a group empty
+       that the figures call full.
+     - minor
+     - Reach to unused spares only, and the spares left of each master in
+       each group printed.
+     - spare cell check output in run 018
    * - F20
      - A refresh sequence has begun with four REFAs owed. Software clears
        REFRESH_EN, which empties the owed count, and sets it again before the
        sequence's REFA goes out. The REFA then lowers the empty 4-bit count,
        which wraps to 15, and the subchannel refreshes 12 times back to back
-       under traffic, holding its requests for about 12 tRFC.
-     - minor
-     - None yet, in revision 0 or revision 1. No DRAM rule breaks, because
-       REFAs beyond those owed are allowed. It is left for a later revision.
-     - a scratch simulation of ``refresh_control`` alone, run 017; no bench
-       run reaches it
+       under traffic (15 when idle), 13 and 16 REFAs ahead of the schedule
+       that restarts at the set, where the DRAM's rules allow eight. A clear
+       alone in that window lets the REFA out after the clear has completed,
+       which the device model reports. The window lasts up to 62 cycles at
+       the default timing against about 45 for one register access, but
+       with a longer tRP software reaches it at will.
+     - serious
+     - Fixed in revision 1: a REFA goes out only while one is owed, so none
+       follows a completed clear and the count restarts at the set
+       (interface, "Clearing REFRESH_EN"). Revision 0 keeps the fault, and
+       the integration notes tell software to write REFRESH_EN only while
+       the controller is idle.
+     - ``refresh_model.patch`` tests; the ``refresh_bench.patch`` cases,
+       failing on revision 0 and on revision 1's first three patches and
+       passing on all six (run 018); revision 1's sign-off runs

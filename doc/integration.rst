@@ -827,6 +827,72 @@ register write whose request was dropped during the reset may or may not
 have taken effect, and the register bus master should repeat it.
 
 
+Revisions
+=========
+
+Release 1.3 delivers two revisions of the block on the same base layers.
+Revision 0 is release 1.2's layout. Revision 1 differs from it in 13 metal
+and via masks (M1 to M7 and V1 to V6) and in three behaviours that the
+interface's section "Revisions" lists: CTRL bit 1 (REFRESH_EAGER), the
+REVISION register at 0x0C, and what a REFRESH_EN clear does to a refresh
+sequence. Its views are in ``build/views/main_revision_1`` and
+``build/views/short_revision_1``, with the same names as revision 0's. The
+ports, pins, outline, LEF, power grid and clock tree are the same, so either
+revision drops into the same place of the chip.
+
+Software tells the revisions apart by reading REVISION at 0x0C. Revision 0
+leaves the address unmapped and reads 0 there, and revision 1 reads 1. Read
+it once after start-up and before writing CTRL bit 1, since revision 0
+ignores that bit and reads it back as 0.
+
+On revision 0, write REFRESH_EN only while the controller is idle, and leave
+tRP at its default while you do (design review F20). A clear and a set of
+REFRESH_EN that both take effect between a refresh decision and its REFA
+wrap the owed count, and the subchannel then refreshes 12 times back to back
+under traffic, 13 REFAs ahead of the schedule that restarts at the set (16
+when idle), where the DRAM allows eight. A clear alone in that window lets
+one REFA out after the clear has completed. The window is at most 62 cycles
+at the default timing, against about 45 cycles for one register access, so
+at the defaults it is rare under traffic and does not occur when idle. With
+a longer tRP software can reach it at will. Revision 1 issues no REFA after a
+completed clear and restarts the count at the set.
+
+REFRESH_EAGER costs nothing measurable under the sustained workload. In run
+018 the bench's workload run was repeated on revision 1's main layout with
+CTRL written to 3 right after start-up, in a scratch copy of the bench with
+that one write added, and sign-off's power check read both runs' activity:
+
+.. list-table:: Sustained workload on revision 1, main outline, run 018
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Bit clear
+     - Bit set
+     - Change
+   * - sustained bytes per cycle
+     - 18.436
+     - 18.821
+     - +2.1%
+   * - writes over zeroed memory, bytes per cycle
+     - 24.745
+     - 24.731
+     - −0.1%
+   * - cycles of the measured window
+     - 30,494
+     - 29,869
+     - −2.0%
+   * - power (mW)
+     - 89.305
+     - 89.32
+     - +0.02%
+
+With the bit set, each subchannel refreshes as soon as one REFA is owed
+instead of letting four pile up and then taking them back to back, so the
+workload's streams lose less time at once. A request then waits behind at
+most one refresh sequence, where with the bit clear it can wait behind four
+back to back. The workload is one sequence of streams, so other traffic can
+gain or lose differently.
 Spare cells
 ===========
 

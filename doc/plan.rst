@@ -1298,7 +1298,7 @@ Patches and sign-off
 
 Everything that ships in revision 0 stays as it is: ``rtl/``, ``tb/``,
 ``tests/cases/``, ``constraints/`` and the flow scripts, so make still builds
-release 1.2's databases. The change lives in ``eco/revision_1/`` as three
+release 1.2's databases. The change lives in ``eco/revision_1/`` as six
 patches, which ``make revision-1`` applies without fuzz, in this order, to a
 copy of the frozen files under ``build/revision_1/source``:
 
@@ -1323,14 +1323,23 @@ copy of the frozen files under ``build/revision_1/source``:
        term in each subchannel's refresh decision, ORed with the urgent
        compare. No other logic is touched, so the resynthesized netlist
        differs from revision 0's only by the change.
+   * - ``refresh_model.patch``
+     - the rule of `Refresh fix`_ in the model, revision 0's owed count with
+       its wrap, and a measure of REFAs ahead of the schedule, with tests
+   * - ``refresh_bench.patch``
+     - the cases of design review F20 through the register port with a long
+       tRP, a limit of eight REFAs ahead of the schedule in the device model,
+       and the restart check, inside the existing runs
+   * - ``refresh_rtl.patch``
+     - the refresh fix in ``refresh_control``
 
 The sign-off level ``lpddr6_mc_rev1`` (``signoff/lpddr6_mc_rev1.toml``) takes
 the same locked limits and the shared settings, and names the copy's design
-file, ``build/revision_1/design.json``. For now it runs the design and bench
-checks, with coverage and mutants (``make bench-revision-1``). Its layout part,
-its ``[frozen]`` table and the level ``lpddr6_mc_short_rev1`` come with the
-metal ECO. ``make revision-1-synth`` synthesizes the copy with the frozen
-settings. That netlist is the reference for the ECO's equivalence check and
+file, ``build/revision_1/design.json``. ``make bench-revision-1`` runs its
+design and bench checks, with coverage and mutants. With the metal ECO of
+`Revision 1 in metal`_ it and ``lpddr6_mc_short_rev1`` gain their layouts and
+``[frozen]`` tables. ``make revision-1-synth`` synthesizes the copy with the
+frozen settings. That netlist is the reference for the ECO's equivalence check and
 the guide to the logic that the ECO adds, and it is never laid out.
 
 The figures below come from ``make revision-1-fit``, which reads release
@@ -1779,8 +1788,12 @@ refresh_eager || !pending)``, which the function check above confirms. An OR
 at the gate's output would also fit (309.3 ps at least), but it would put a
 gate on the pending paths, so it was not chosen.
 
-What was not checked
---------------------
+What the fit did not check
+--------------------------
+
+The fit above was made before the refresh fix joined revision 1 and before
+any routing. `Revision 1 in metal`_ gives the layout that was made, and
+settles the first, second and fourth items below.
 
 * No ECO route was made. The wires of the changed nets are placement
   estimates of the router, not sign-off extraction. Routing room in the
@@ -1799,6 +1812,221 @@ What was not checked
   by simulation only. The equivalence check was not run on it.
 * The scan content changes with the flop's data input, so the test patterns
   must be generated again.
+
+Revision 1 in metal
+===================
+
+Revision 1 is laid out on release 1.2's final databases of both outlines, in
+the metal layers alone. Every cell keeps its master and its place, the power
+grid keeps every shape, and only the wiring of the nets that the change
+alters is drawn anew. The figures of this section come from run 018.
+
+Refresh fix
+-----------
+
+Design review F20 joins revision 1. A REFRESH_EN clear inside a refresh
+sequence empties the owed count, and the sequence's REFA then either goes out
+after the clear has completed or lowers the empty count, which wraps to 15.
+The interface (*lpddr6_mc interface*, section "Clearing REFRESH_EN") now
+says that no REFA follows a completed clear and that the count restarts at a
+set. ``refresh_rtl.patch`` gives each subchannel a REFA only while one is
+owed::
+
+    refresh_go = refresh_ready[side] && owed != 0
+
+and uses it in place of ``refresh_ready`` for the command request, for the
+REFRESHES event and for ``owed_down``. The state machine keeps the ungated
+``refresh_ready``, so a sequence whose REFA is left out still passes through
+RECOVER and waits out tRFC. That costs one tRFC in a case that only a
+REFRESH_EN write inside a sequence reaches, and it leaves the state registers'
+logic as it is.
+
+In the netlist, the decision ``REFRESH & refresh_ready`` is one net of each
+subchannel (an ``OR2x2`` in inverted form, with an inverter after it on
+subchannel 1). Its loads split into the state machine, which keeps them, and
+the command select, which takes the gated decision. ``owed_down`` and the
+refresh event flag of the subchannel share one D net. The fix therefore
+enters at three points of each subchannel, all found by their function:
+
+* an ``INVx1`` of the decision and a ``NAND2x1`` with the existing ``owed !=
+  0`` net (an ``OR2x2`` of the owed bits) drive the command select loads of
+  the inverted decision (two pins on subchannel 0, one on subchannel 1)
+* on subchannel 1 only, a second ``INVx1`` drives the one load that takes the
+  decision in true polarity
+* an ``AND2x2`` of the shared D net and ``owed != 0`` drives the D pins of
+  ``owed_down`` and of the event flag
+
+These are the only points at which the REFA can be held back without
+touching the state machine. The command select paths keep at least 233.5 ps
+of setup in the fit's timing (main outline, release 1.2's extraction with
+placement estimates of the new wires), against 368.3 ps before.
+
+Spare cells and groups
+----------------------
+
+``spare_fit.py`` maps the fix with the eager change of `Mapping onto the
+spare mix`_ onto 22 spare cells. It places the two parts of each subchannel
+in one group where that group holds both, so the eager term of subchannel 0
+moved from group 12 to group 22 in the main outline.
+
+.. list-table:: Groups and estimated wire of each part, run 018
+   :header-rows: 1
+   :widths: 20 14 16 20 14 16
+
+   * - Part
+     - Main group
+     - Main wire (um)
+     - Short group
+     - Short wire (um)
+     - Cells
+   * - register
+     - 11
+     - 52.1
+     - 10
+     - 72.7
+     - 6
+   * - read_0
+     - 10
+     - 160.6
+     - 00
+     - 112.0
+     - 4
+   * - read_1
+     - 21
+     - 68.8
+     - 20
+     - 83.2
+     - 3
+   * - refresh_0
+     - 22
+     - 72.4
+     - 11
+     - 93.6
+     - 1
+   * - refresh_1
+     - 12
+     - 55.9
+     - 12
+     - 97.4
+     - 1
+   * - clear_0
+     - 22
+     - 265.3
+     - 22
+     - 321.7
+     - 3
+   * - clear_1
+     - 12
+     - 181.9
+     - 12
+     - 198.5
+     - 4
+   * - total
+     - 5 groups
+     - 857.1
+     - 6 groups
+     - 979.1
+     - 22
+
+The estimate sums, for each new connection, the Manhattan distance from the
+spare's pin to the nearest pin of the net it joins. The router joins the
+loads of a net as a tree, so the 21 new nets came out at 430.7 um (main) and
+499.6 um (short) of routed wire against estimates of 534.3 um and 624.1 um.
+
+.. list-table:: Spare cells of each master after revision 1, both outlines
+   :header-rows: 1
+   :widths: 34 12 12 12
+
+   * - Master
+     - Held
+     - Used
+     - Left
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 62
+     - 1
+     - 61
+   * - ``INVx1_ASAP7_75t_L``
+     - 60
+     - 4
+     - 56
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 60
+     - 9
+     - 51
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 60
+     - 3
+     - 57
+   * - ``AND2x2_ASAP7_75t_L``
+     - 30
+     - 3
+     - 27
+   * - ``AO22x1_ASAP7_75t_L``
+     - 30
+     - 1
+     - 29
+   * - ``BUFx4_ASAP7_75t_L``
+     - 30
+     - 1
+     - 29
+   * - ``XOR2x2_ASAP7_75t_L``, ``HB4xp67_ASAP7_75t_R``,
+       ``HB2xp67_ASAP7_75t_R``
+     - 30, 60, 30
+     - 0
+     - all
+
+The spare cell check prints what is left of each master in each group. In
+the main outline, groups 10, 11, 12, 21 and 22 are partly used, and group 12
+has no inverter and no NAND2x1 left. The reach of the unused spares stays
+within 40 um of every logic cell (worst 31.97 um, main).
+
+ECO steps
+---------
+
+``make eco`` (``OUTLINE=short`` for the short outline) runs these steps, and
+each stops the ECO when it fails:
+
+#. Apply the six patches to the copy and synthesize the reference netlist.
+#. Check that the start is release 1.2: the SHA-256 of the outline's final
+   DEF and netlist must match ``eco/revision_1/start.sha256``, written from
+   the build of run 016 by ``start_manifest.py``. The GDS is not in it,
+   because its writer stamps the time. The per-layer comparison below holds
+   it instead.
+#. Fit the change to the spares (``spare_fit.py``) on the final DEF.
+#. Make the change on the final database (``eco_change.tcl``). The script
+   checks that each taken cell is a spare of the right master, lifts
+   dont_touch on the taken spares and on their tie nets alone, cuts the
+   taken pins from their ties, joins them, and puts dont_touch back on the
+   tie nets, which all still feed unused spares. It prints both lists, and
+   it places, moves, sizes and swaps nothing.
+#. Prove the changed netlist, before any routing, equal to the reference
+   (``equiv``) and to the patched RTL (``rtl``) with sign-off's own checks.
+#. Route the changed nets (``eco_route.tcl``). The router moves the wires of
+   neighbouring nets and clock trunks to make room, whatever their type, so
+   every other net's wiring is copied into special wiring in that session
+   and held. Where the router leaves a violation, the held signal nets with
+   wire on that layer or the next within 0.5 um of it are freed and routed
+   again with the changed nets, and their names are written out. Antenna
+   violations are cured by the routing alone.
+#. Splice the routed nets into the layout (``splice_routes.py``), which fails
+   unless every other net's wiring is exactly release 1.2's.
+#. Write the final database, netlist and parasitics (``eco_finish.tcl``), the
+   GDS with the cell layouts, and the hand-off views in
+   ``build/views/OUTLINE_revision_1``.
+
+``make eco-checks`` then runs the project's checks on the result, and
+``make eco-timing`` the slack through each used spare on sign-off's
+extraction.
+
+Masks
+-----
+
+``mask_diff.py`` compares the two GDS files layer by layer. The cells below
+the top are drawn alike and placed alike, so every change lies in the top
+cell's wiring and vias. In both outlines 13 layers differ: M1 to M7 and V1 to
+V6. M1 changes because the ``VIA12`` cells of the new wires carry M1 pads. M8,
+M9, V7, V8 and all base layers are unchanged, so revision 1 needs 13 new
+masks.
 
 
 Verification
