@@ -11,7 +11,7 @@ import klayout.db as db
 
 WINDOW_UM = 10.0
 CUT_TIERS = [[(21, 0), (25, 0), (35, 0)], [(45, 0), (55, 0), (65, 0)], [(75, 0), (85, 0)]]
-HALO_UM = 0.65
+HALO_UM = 0.75
 
 
 def log(message):
