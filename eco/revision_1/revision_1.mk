@@ -5,7 +5,7 @@ REVISION_1_SOURCE := $(REVISION_1_DIR)/source
 REVISION_1_DESIGN := $(REVISION_1_DIR)/design.json
 
 # Patches in the order they apply; a shorter list puts the bench on revision 0's RTL, say
-REVISION_1_PATCHES ?= model bench rtl refresh_model
+REVISION_1_PATCHES ?= model bench rtl refresh_model refresh_bench refresh_rtl
 
 # Frozen files that the patches may touch
 REVISION_1_COPY := design.json rtl tb model tests/cases
