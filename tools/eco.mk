@@ -16,7 +16,7 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_START=$(CURDIR)/$(LAYOUT_RESUL
 
 # Hold the start to release 1.2's final DEF and netlist, so that the ECO never runs on another layout
 eco-start:
-	python3 eco/revision_1/start_manifest.py --manifest eco/revision_1/start.sha256 check --build build --outline $(OUTLINE)
+	python3 eco/revision_1/start_manifest.py --manifest eco/revision_1/start.sha256 check --build $(patsubst %/layout,%,$(LAYOUT_ROOT)) --outline $(OUTLINE)
 
 # Stamp the ECO's inputs by content: the start, the reference netlist and the scripts
 $(ECO_WORK)/inputs.sha256: eco-start $(REVISION_1_NETLIST) FORCE
