@@ -55,8 +55,11 @@ model:
 # from the same netlist after the main one, since its pin check compares the two. Revision 1 then follows on
 # each outline: its patched copy and reference netlist, the four-state reset of both, the metal ECO on the
 # final database with its views, its own checks and its sign-off level. Every step runs, and the target fails
-# at the end if any step failed. RELEASE=1 runs the sign-off with its release bars, and RECORD=1 writes each
-# level's figures to runs/signoff.csv.
+# at the end if any step failed. RELEASE=1 runs the sign-off with its release bars, which compare each level's
+# figures with runs/signoff.csv, and RECORD=1, in a run of its own, writes them there.
+ifneq ($(and $(RELEASE),$(RECORD)),)
+$(error give RELEASE=1 or RECORD=1, not both: a release run compares the figures that a recording run writes)
+endif
 SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 signoff:
