@@ -19,6 +19,26 @@ lpddr6_mc,setup_slack_ns,0.035766
 lpddr6_mc,synth_cells,62616
 lpddr6_mc,timed_endpoints,50456
 lpddr6_mc,wire_length_um,725592
+lpddr6_mc_rev1,bench_axi_peak_bytes_per_cycle,32
+lpddr6_mc_rev1,bench_cycles,30494
+lpddr6_mc_rev1,bench_peak_bytes_per_cycle,32
+lpddr6_mc_rev1,bench_read_command_cycles,6
+lpddr6_mc_rev1,bench_read_return_cycles,5
+lpddr6_mc_rev1,bench_sustained_bytes_per_cycle,18.436
+lpddr6_mc_rev1,bench_zeroed_write_bytes_per_cycle,24.745
+lpddr6_mc_rev1,cell_area_um2,10535.7
+lpddr6_mc_rev1,core_area_um2,26765.3
+lpddr6_mc_rev1,die_area_um2,28512.9
+lpddr6_mc_rev1,excepted_endpoints,12355
+lpddr6_mc_rev1,exceptions,12
+lpddr6_mc_rev1,hold_slack_ns,0.002821
+lpddr6_mc_rev1,max_delays_ns,11.125
+lpddr6_mc_rev1,period_ns,1.125
+lpddr6_mc_rev1,power_mw,89.3054
+lpddr6_mc_rev1,setup_slack_ns,0.034666
+lpddr6_mc_rev1,synth_cells,62743
+lpddr6_mc_rev1,timed_endpoints,50459
+lpddr6_mc_rev1,wire_length_um,726196
 lpddr6_mc_short,bench_axi_peak_bytes_per_cycle,32
 lpddr6_mc_short,bench_cycles,30494
 lpddr6_mc_short,bench_peak_bytes_per_cycle,32
@@ -39,3 +59,23 @@ lpddr6_mc_short,setup_slack_ns,0.04142
 lpddr6_mc_short,synth_cells,62616
 lpddr6_mc_short,timed_endpoints,50457
 lpddr6_mc_short,wire_length_um,747898
+lpddr6_mc_short_rev1,bench_axi_peak_bytes_per_cycle,32
+lpddr6_mc_short_rev1,bench_cycles,30494
+lpddr6_mc_short_rev1,bench_peak_bytes_per_cycle,32
+lpddr6_mc_short_rev1,bench_read_command_cycles,6
+lpddr6_mc_short_rev1,bench_read_return_cycles,5
+lpddr6_mc_short_rev1,bench_sustained_bytes_per_cycle,18.436
+lpddr6_mc_short_rev1,bench_zeroed_write_bytes_per_cycle,24.745
+lpddr6_mc_short_rev1,cell_area_um2,10543.3
+lpddr6_mc_short_rev1,core_area_um2,24987.5
+lpddr6_mc_short_rev1,die_area_um2,26724.6
+lpddr6_mc_short_rev1,excepted_endpoints,12356
+lpddr6_mc_short_rev1,exceptions,12
+lpddr6_mc_short_rev1,hold_slack_ns,0.002812
+lpddr6_mc_short_rev1,max_delays_ns,11.125
+lpddr6_mc_short_rev1,period_ns,1.125
+lpddr6_mc_short_rev1,power_mw,89.351
+lpddr6_mc_short_rev1,setup_slack_ns,0.041421
+lpddr6_mc_short_rev1,synth_cells,62743
+lpddr6_mc_short_rev1,timed_endpoints,50460
+lpddr6_mc_short_rev1,wire_length_um,748535
