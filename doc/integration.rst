@@ -975,9 +975,13 @@ To take a spare into use in a metal-only change:
   generate the test patterns again. The chain's order, length and polarity do
   not change.
 
-The router's incremental global route, the removal of the wires of every net
-whose pins changed and a detailed route make such a change on the final
-database, as the ECO step of the flow does for its hold repair.
+Revision 1 took 22 spare cells of each outline this way (plan, section
+"Revision 1 in metal"). Its scripts in ``eco/revision_1/`` are the worked
+example: they find the nets by function, hold every other net's wiring while
+the changed nets are routed, and check that nothing else moved. The spare
+cell table among revision 1's views gives each spare's use, and the spares
+left of each master in each group are printed by ``make spare-cells`` with
+``SPARE_USED`` set to the list of used spares.
 
 
 Hand-off views
@@ -985,8 +989,10 @@ Hand-off views
 
 ``make views OUTLINE=main`` writes the views of the main outline's final
 layout into ``build/views/main``, and ``OUTLINE=short`` those of the short
-outline into ``build/views/short``. The target builds the layout first where it
-is missing or out of date, so it also works from a clean checkout. It fails
+outline into ``build/views/short``. ``make eco`` writes revision 1's views
+of the same names into ``build/views/main_revision_1`` and
+``build/views/short_revision_1``. The targets build the layout first where it
+is missing or out of date, so they also work from a clean checkout. They fail
 when any of these files is missing or empty, or when a view can't be read
 back:
 
