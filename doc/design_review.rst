@@ -661,7 +661,9 @@ locked testbench and the flow's ECO and spare scripts.
      - Run sign-off's DRC again with other draws until the windows that the
        changed nets cross are checked, as far as the report shows, and
        record the seeds and what stays unchecked. The router's count stays 0.
-     - ``make eco-drc-windows`` over the seeded runs, run 018
+     - ``make eco-drc-windows`` over the default and seeded draws, run 018:
+       every draw clean, but the draws reached only part of the crossed
+       windows; run 018 lists the windows left unchecked
    * - R28
      - A manifest that holds the start by the SHA-256 of its GDS never
        matches, because the GDS writer stamps the write time.
