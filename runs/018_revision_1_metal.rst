@@ -220,8 +220,8 @@ other runs.
 ============ ==================================== ===================== =====================
 Outline      Draws                                Crossed windows       Checked by the draws
 ============ ==================================== ===================== =====================
-main         default, seeds 1 to 3                45                    23, 22 not
-short        default, seeds 1                     46                    17, 29 not
+main         default, seeds 1 to 7                45                    30, 15 not
+short        default, seeds 1 to 6                46                    26, 20 not
 ============ ==================================== ===================== =====================
 
 The windows that stay unchecked, from ``make eco-drc-windows``::
@@ -231,7 +231,6 @@ The windows that stay unchecked, from ``make eco-drc-windows``::
     unchecked window x 9.9 to 19.9 um, y 48.4 to 58.1 um: 4 nets, _025771_, _042256_, eco_r1_read_0, spare_10_tie_high
     unchecked window x 19.9 to 29.8 um, y 38.7 to 48.4 um: 3 nets, _008022_, _008023_, _015625_
     unchecked window x 29.8 to 39.8 um, y 38.7 to 48.4 um: 3 nets, _001145_, _008022_, _008023_
-    unchecked window x 29.8 to 39.8 um, y 48.4 to 58.1 um: 6 nets, _008023_, _015625_, _025771_, _042256_ and more
     unchecked window x 29.8 to 39.8 um, y 58.1 to 67.8 um: 1 nets, eco_r1_read_1
     unchecked window x 39.8 to 49.7 um, y 29.1 to 38.7 um: 1 nets, _020126_
     unchecked window x 39.8 to 49.7 um, y 38.7 to 48.4 um: 4 nets, _001022_, _001030_, _001145_, _008022_
@@ -242,18 +241,11 @@ The windows that stay unchecked, from ``make eco-drc-windows``::
     unchecked window x 49.7 to 59.7 um, y 38.7 to 48.4 um: 32 nets, _001020_, _001022_, _001023_, _001026_ and more
     unchecked window x 59.7 to 69.6 um, y 38.7 to 48.4 um: 4 nets, _001022_, _001030_, _001090_, scan_enable_leaf_48_out
     unchecked window x 69.6 to 79.6 um, y 38.7 to 48.4 um: 1 nets, _001090_
-    unchecked window x 69.6 to 79.6 um, y 48.4 to 58.1 um: 4 nets, _001082_, eco_r1_down_0, eco_r1_down_1, eco_r1_eager_far
     unchecked window x 79.6 to 89.5 um, y 29.1 to 38.7 um: 1 nets, spare_12_tie_low
-    unchecked window x 79.6 to 89.5 um, y 38.7 to 48.4 um: 4 nets, _010585_, _018326_, eco_r1_down_1, eco_r1_eager_far
-    unchecked window x 79.6 to 89.5 um, y 48.4 to 58.1 um: 5 nets, _037867_, eco_r1_down_0, eco_r1_down_1, eco_r1_eager_far and more
-    unchecked window x 89.5 to 99.4 um, y 29.1 to 38.7 um: 12 nets, _010585_, _018907_, _037867_, _043778_ and more
-    unchecked window x 99.4 to 109.4 um, y 48.4 to 58.1 um: 1 nets, _037888_
-    unchecked window x 99.4 to 109.4 um, y 58.1 to 67.8 um: 1 nets, eco_r1_request_n_0
     short outline
     unchecked window x 0.0 to 9.9 um, y 18.2 to 27.2 um: 1 nets, _001145_
     unchecked window x 0.0 to 9.9 um, y 36.3 to 45.4 um: 1 nets, _001145_
     unchecked window x 0.0 to 9.9 um, y 45.4 to 54.5 um: 1 nets, _001145_
-    unchecked window x 9.9 to 19.9 um, y 9.1 to 18.2 um: 11 nets, _008022_, _008023_, _015625_, _025771_ and more
     unchecked window x 9.9 to 19.9 um, y 27.2 to 36.3 um: 2 nets, _042256_, eco_r1_read_0
     unchecked window x 9.9 to 19.9 um, y 36.3 to 45.4 um: 5 nets, _016161_, _042256_, eco_r1_read_0, eco_r1_read_1 and more
     unchecked window x 9.9 to 19.9 um, y 45.4 to 54.5 um: 13 nets, _001145_, _016161_, _025880_, _042256_ and more
@@ -261,24 +253,16 @@ The windows that stay unchecked, from ``make eco-drc-windows``::
     unchecked window x 19.9 to 29.8 um, y 18.2 to 27.2 um: 2 nets, _025771_, net8518
     unchecked window x 19.9 to 29.8 um, y 27.2 to 36.3 um: 2 nets, _016161_, net8518
     unchecked window x 19.9 to 29.8 um, y 36.3 to 45.4 um: 3 nets, _016161_, _025880_, net8518
-    unchecked window x 19.9 to 29.8 um, y 45.4 to 54.5 um: 7 nets, _016161_, _025880_, _042256_, eco_r1_eager_far and more
     unchecked window x 19.9 to 29.8 um, y 54.5 to 63.6 um: 2 nets, _042259_, spare_20_tie_low
     unchecked window x 29.8 to 39.8 um, y 45.4 to 54.5 um: 4 nets, _042256_, _042259_, eco_r1_eager_far, net8518
     unchecked window x 29.8 to 39.8 um, y 54.5 to 63.6 um: 1 nets, _042259_
     unchecked window x 39.8 to 49.7 um, y 45.4 to 54.5 um: 4 nets, _042256_, _042259_, eco_r1_eager_far, net8518
     unchecked window x 49.7 to 59.7 um, y 36.3 to 45.4 um: 3 nets, eco_r1_down_1, eco_r1_urgent_0, net8518
-    unchecked window x 49.7 to 59.7 um, y 45.4 to 54.5 um: 7 nets, _010589_, eco_r1_down_0, eco_r1_down_1, eco_r1_eager_far and more
     unchecked window x 59.7 to 69.6 um, y 36.3 to 45.4 um: 2 nets, eco_r1_down_1, eco_r1_urgent_0
     unchecked window x 59.7 to 69.6 um, y 45.4 to 54.5 um: 4 nets, _010589_, _037867_, eco_r1_down_0, eco_r1_eager_far
     unchecked window x 69.6 to 79.6 um, y 36.3 to 45.4 um: 3 nets, _037867_, eco_r1_down_1, eco_r1_urgent_0
-    unchecked window x 69.6 to 79.6 um, y 45.4 to 54.5 um: 5 nets, _010589_, _037867_, eco_r1_down_0, eco_r1_eager_far and more
     unchecked window x 79.6 to 89.5 um, y 27.2 to 36.3 um: 4 nets, _010585_, _037867_, _043778_, eco_r1_urgent_1
-    unchecked window x 79.6 to 89.5 um, y 36.3 to 45.4 um: 9 nets, _010585_, _018326_, _018907_, _018916_ and more
-    unchecked window x 79.6 to 89.5 um, y 45.4 to 54.5 um: 5 nets, _010589_, _018330_, _018916_, eco_r1_down_0 and more
     unchecked window x 79.6 to 89.5 um, y 54.5 to 63.6 um: 2 nets, eco_r1_down_0, net5385
-    unchecked window x 89.5 to 99.4 um, y 27.2 to 36.3 um: 11 nets, _010585_, _018907_, _037867_, _043778_ and more
-    unchecked window x 89.5 to 99.4 um, y 54.5 to 63.6 um: 8 nets, _018916_, _037888_, eco_r1_down_0, eco_r1_go_0 and more
-    unchecked window x 119.3 to 129.3 um, y 27.2 to 36.3 um: 2 nets, _037867_, _043778_
 
 The draws follow no window, so the last few windows take many more draws; the router's own check of the
 final database, which sign-off's ``routing`` check reads, found no violation on either outline.

@@ -1,0 +1,60 @@
+Run 019: release run of 1.3, not whole
+======================================
+
+``make signoff RELEASE=1`` ran in a clean clone of commit 4f3543a, the release candidate, with an empty build
+folder, on 15 cores. For part of the time a CI run shared the machine, and further DRC draws of run 018 ran
+beside it at the lowest priority. The target rebuilds both outlines of revision 0 from the RTL, with the
+sign-off extraction and the hold ECO on it after each GDS, writes and reads back their hand-off views, runs the
+project's own checks and the sign-off of both revision 0 levels; then it applies revision 1's six patches,
+synthesizes the reference netlist, runs the four-state reset check on it, makes the metal ECO on each outline's
+final database with its start check, views and own checks, and runs the sign-off of both revision 1 levels.
+Every level runs with ``--release``, which compares the figures with ``runs/signoff.csv`` and admits no open
+item.
+
+A first attempt on commit e3c1701 asked the sign-off for ``--release`` and ``--record`` at once. The sign-off
+refused that (``CI and releases compare figures with the record; write it in a run of its own``), so
+``make signoff`` now refuses ``RELEASE=1`` with ``RECORD=1`` (commit 3422ba5), and the revision 1 levels were
+recorded in runs of their own first (run 018).
+
+Result
+------
+
+The main level gave SIGNOFF PASS under the release bars. When this record was written the short level's
+sign-off was still running, with every check that had ended passed, and the revision 1 steps had not begun;
+at the pace of this run, with each sign-off taking about 50 minutes beside other work, they needed about two
+hours more. Release 1.3 therefore is not released: it needs a whole release run, which takes about four hours
+on an otherwise idle machine.
+
+================================================= ======== =====================================================
+Step                                              Verdict  Notes
+================================================= ======== =====================================================
+synthesis, main outline to GDS                    pass     hold ECO on sign-off's extraction: 2 delay cells
+views of the main outline, read back              pass     LEF and both timing models read back
+equivalence, floorplan, scan, reset, SLVT, main   pass
+final checks and hold buffers by class, main      pass     spares 5 of 5; port cells 18.36 um; 1,369 hold buffers
+sign-off, ``lpddr6_mc --release``                 PASS     28 passed; not applicable: lock, frozen, antenna,
+                                                           rebuilt, levels, faults
+bench figures                                     pass     read command 6, read return 5, peak 32.0
+short outline to GDS, views, floorplan            pass     hold ECO on sign-off's extraction: 17 delay cells
+final checks and hold buffers by class, short     pass     spares 5 of 5; port cells 17.42 um; 1,445 hold buffers
+sign-off, ``lpddr6_mc_short --release``           running  every check that had ended had passed when this
+                                                           record was written
+revision 1 of both outlines and their sign-off    not run  the run had not reached them
+================================================= ======== =====================================================
+
+Both final DEFs and netlists of revision 0 have the SHA-256 digests of release 1.2's that the start manifest
+holds (``ab1324da560d9603`` and ``668f11092253009a`` main, ``8a74236e190f9a80`` and ``c275efa404c08a8e``
+short), so revision 0 was rebuilt byte for byte from committed files.
+
+The clone stood where the sign-off finds no lock to compare, so its ``lock`` check was not applicable in this
+run. ``signoff lock`` on the same files in the working checkout passed (13 locked files unchanged, no pending
+row off the locked list), as did the ``lock`` check of the recording runs of run 018.
+
+Not checked in full
+-------------------
+
+The sign-off's comparison of each final netlist with the RTL leaves the address map's ``stage_estimate``
+points to 20,000 random cycles (7 on revision 0). ``make equivalence`` proves the placed netlist equal to the
+RTL at its outputs and macro input pins, with the registers free. The DRC deck ran on 60 of each die's 296
+windows by its default draw and left the markers of rules that stock blocks break too unjudged. Every figure
+through a macro rests on typical-only views.
