@@ -19,11 +19,11 @@ recorded in runs of their own first (run 018).
 Result
 ------
 
-The main level gave SIGNOFF PASS under the release bars. When this record was written the short level's
-sign-off was still running, with every check that had ended passed, and the revision 1 steps had not begun;
-at the pace of this run, with each sign-off taking about 50 minutes beside other work, they needed about two
-hours more. Release 1.3 therefore is not released: it needs a whole release run, which takes about four hours
-on an otherwise idle machine.
+Both revision 0 levels gave SIGNOFF PASS under the release bars, each comparing every figure with the record.
+The run went on to apply revision 1's patches, synthesize the reference netlist and run its reset check, and
+began revision 1's ECO on the main outline about three hours after it started; it could not reach the revision
+1 sign-offs before it was stopped, since each sign-off took about 50 minutes beside other work. Release 1.3
+therefore is not released: it needs a whole release run, about four hours on an otherwise idle machine.
 
 ================================================= ======== =====================================================
 Step                                              Verdict  Notes
@@ -37,9 +37,10 @@ sign-off, ``lpddr6_mc --release``                 PASS     28 passed; not applic
 bench figures                                     pass     read command 6, read return 5, peak 32.0
 short outline to GDS, views, floorplan            pass     hold ECO on sign-off's extraction: 17 delay cells
 final checks and hold buffers by class, short     pass     spares 5 of 5; port cells 17.42 um; 1,445 hold buffers
-sign-off, ``lpddr6_mc_short --release``           running  every check that had ended had passed when this
-                                                           record was written
-revision 1 of both outlines and their sign-off    not run  the run had not reached them
+sign-off, ``lpddr6_mc_short --release``           PASS     28 passed; not applicable: lock, frozen, antenna,
+                                                           rebuilt, levels, faults
+revision 1 patches, reference netlist, reset      pass     62,743 cells; no control output unknown in 4 runs
+revision 1 ECO and sign-off, both outlines        not run  the run had not reached them when it was stopped
 ================================================= ======== =====================================================
 
 Both final DEFs and netlists of revision 0 have the SHA-256 digests of release 1.2's that the start manifest
