@@ -220,8 +220,8 @@ other runs.
 ============ ==================================== ===================== =====================
 Outline      Draws                                Crossed windows       Checked by the draws
 ============ ==================================== ===================== =====================
-main         default, seeds 1 to 7                45                    30, 15 not
-short        default, seeds 1 to 6                46                    26, 20 not
+main         default, seeds 1 to 10               45                    32, 13 not
+short        default, seeds 1 to 9                46                    29, 17 not
 ============ ==================================== ===================== =====================
 
 The windows that stay unchecked, from ``make eco-drc-windows``::
@@ -232,9 +232,7 @@ The windows that stay unchecked, from ``make eco-drc-windows``::
     unchecked window x 19.9 to 29.8 um, y 38.7 to 48.4 um: 3 nets, _008022_, _008023_, _015625_
     unchecked window x 29.8 to 39.8 um, y 38.7 to 48.4 um: 3 nets, _001145_, _008022_, _008023_
     unchecked window x 29.8 to 39.8 um, y 58.1 to 67.8 um: 1 nets, eco_r1_read_1
-    unchecked window x 39.8 to 49.7 um, y 29.1 to 38.7 um: 1 nets, _020126_
     unchecked window x 39.8 to 49.7 um, y 38.7 to 48.4 um: 4 nets, _001022_, _001030_, _001145_, _008022_
-    unchecked window x 39.8 to 49.7 um, y 48.4 to 58.1 um: 8 nets, _001022_, _008022_, _008023_, _015625_ and more
     unchecked window x 39.8 to 49.7 um, y 58.1 to 67.8 um: 1 nets, eco_r1_read_1
     unchecked window x 49.7 to 59.7 um, y 19.4 to 29.1 um: 5 nets, _020216_, _020231_, _020233_, _020234_ and more
     unchecked window x 49.7 to 59.7 um, y 29.1 to 38.7 um: 7 nets, _020126_, _020216_, _020231_, _020233_ and more
@@ -254,15 +252,12 @@ The windows that stay unchecked, from ``make eco-drc-windows``::
     unchecked window x 19.9 to 29.8 um, y 27.2 to 36.3 um: 2 nets, _016161_, net8518
     unchecked window x 19.9 to 29.8 um, y 36.3 to 45.4 um: 3 nets, _016161_, _025880_, net8518
     unchecked window x 19.9 to 29.8 um, y 54.5 to 63.6 um: 2 nets, _042259_, spare_20_tie_low
-    unchecked window x 29.8 to 39.8 um, y 45.4 to 54.5 um: 4 nets, _042256_, _042259_, eco_r1_eager_far, net8518
     unchecked window x 29.8 to 39.8 um, y 54.5 to 63.6 um: 1 nets, _042259_
-    unchecked window x 39.8 to 49.7 um, y 45.4 to 54.5 um: 4 nets, _042256_, _042259_, eco_r1_eager_far, net8518
     unchecked window x 49.7 to 59.7 um, y 36.3 to 45.4 um: 3 nets, eco_r1_down_1, eco_r1_urgent_0, net8518
     unchecked window x 59.7 to 69.6 um, y 36.3 to 45.4 um: 2 nets, eco_r1_down_1, eco_r1_urgent_0
     unchecked window x 59.7 to 69.6 um, y 45.4 to 54.5 um: 4 nets, _010589_, _037867_, eco_r1_down_0, eco_r1_eager_far
     unchecked window x 69.6 to 79.6 um, y 36.3 to 45.4 um: 3 nets, _037867_, eco_r1_down_1, eco_r1_urgent_0
     unchecked window x 79.6 to 89.5 um, y 27.2 to 36.3 um: 4 nets, _010585_, _037867_, _043778_, eco_r1_urgent_1
-    unchecked window x 79.6 to 89.5 um, y 54.5 to 63.6 um: 2 nets, eco_r1_down_0, net5385
 
 The draws follow no window, so the last few windows take many more draws; the router's own check of the
 final database, which sign-off's ``routing`` check reads, found no violation on either outline.

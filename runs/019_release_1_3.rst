@@ -21,8 +21,9 @@ Result
 
 Both revision 0 levels gave SIGNOFF PASS under the release bars, each comparing every figure with the record.
 The run went on to apply revision 1's patches, synthesize the reference netlist and run its reset check, and
-began revision 1's ECO on the main outline about three hours after it started; it could not reach the revision
-1 sign-offs before it was stopped, since each sign-off took about 50 minutes beside other work. Release 1.3
+made revision 1's ECO on the main outline with its own checks, all passing. Revision 1's main sign-off was
+still running, with every check that had ended passed, when the run was stopped, and the short outline's
+revision 1 had not begun; each sign-off took about 50 minutes beside other work. Release 1.3
 therefore is not released: it needs a whole release run, about four hours on an otherwise idle machine.
 
 ================================================= ======== =====================================================
@@ -40,8 +41,15 @@ final checks and hold buffers by class, short     pass     spares 5 of 5; port c
 sign-off, ``lpddr6_mc_short --release``           PASS     28 passed; not applicable: lock, frozen, antenna,
                                                            rebuilt, levels, faults
 revision 1 patches, reference netlist, reset      pass     62,743 cells; no control output unknown in 4 runs
-revision 1 ECO and sign-off, both outlines        not run  the run had not reached them when it was stopped
+revision 1 ECO and own checks, main               pass     start check, 54 nets changed, masks M1-M7, V1-V6
+sign-off, ``lpddr6_mc_rev1 --release``            running  every check that had ended had passed
+revision 1 ECO and sign-off, short                not run  the run had not reached them when it was stopped
 ================================================= ======== =====================================================
+
+Revision 1's final DEF and netlist of the main outline from this run are byte for byte those of the build that
+run 018's DRC draws and recording runs read. Its own checks passed: scan shift through all 16 chains, the
+spare cells with the used list (6 of 6), the port cells, the supply wiring (0 shapes moved, removed or added)
+and the mask comparison (M1 to M7 and V1 to V6).
 
 Both final DEFs and netlists of revision 0 have the SHA-256 digests of release 1.2's that the start manifest
 holds (``ab1324da560d9603`` and ``668f11092253009a`` main, ``8a74236e190f9a80`` and ``c275efa404c08a8e``
