@@ -21,9 +21,8 @@ Result
 
 Both revision 0 levels gave SIGNOFF PASS under the release bars, each comparing every figure with the record.
 The run went on to apply revision 1's patches, synthesize the reference netlist and run its reset check, and
-made revision 1's ECO on the main outline with its own checks, all passing. Revision 1's main sign-off was
-still running, with every check that had ended passed, when the run was stopped, and the short outline's
-revision 1 had not begun; each sign-off took about 50 minutes beside other work. Release 1.3
+made revision 1's ECO on the main outline with its own checks, all passing. ``lpddr6_mc_rev1`` then gave SIGNOFF PASS
+under the release bars too. The run was stopped before the short outline's revision 1 had begun; each sign-off took about 50 minutes beside other work. Release 1.3
 therefore is not released: it needs a whole release run, about four hours on an otherwise idle machine.
 
 ================================================= ======== =====================================================
@@ -42,7 +41,9 @@ sign-off, ``lpddr6_mc_short --release``           PASS     28 passed; not applic
                                                            rebuilt, levels, faults
 revision 1 patches, reference netlist, reset      pass     62,743 cells; no control output unknown in 4 runs
 revision 1 ECO and own checks, main               pass     start check, 54 nets changed, masks M1-M7, V1-V6
-sign-off, ``lpddr6_mc_rev1 --release``            running  every check that had ended had passed
+sign-off, ``lpddr6_mc_rev1 --release``            PASS     29 passed, frozen, goals and record 22 of 22 among
+                                                           them; not applicable: lock, antenna, rebuilt,
+                                                           levels, faults
 revision 1 ECO and sign-off, short                not run  the run had not reached them when it was stopped
 ================================================= ======== =====================================================
 

@@ -74,4 +74,5 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 018,a2a7935,main_rev1,signoff,34.7,,2.8,,0,10535.7,54.20,revision 1 in metal on 22 spare cells; SIGNOFF PASS with --record and [frozen] 0 changes; 75 nets rerouted; 13 masks M1-M7 V1-V6; 89.305 mW
 018,3422ba5,short_rev1,signoff,41.4,,2.8,,0,10543.3,58.07,revision 1 in metal on 22 spare cells; SIGNOFF PASS with --record and [frozen] 0 changes; 55 nets rerouted; 13 masks M1-M7 V1-V6; 89.35 mW
 019,4f3543a,main,signoff,35.8,,2.9,,0,10535.7,54.20,release run of 1.3 from a clean clone; revision 0 rebuilt byte for byte; SIGNOFF PASS with --release
-019,4f3543a,short,signoff,41.4,,2.8,,0,10543.3,58.07,release run of 1.3 from a clean clone; SIGNOFF PASS with --release; the run did not reach the revision 1 sign-offs
+019,4f3543a,short,signoff,41.4,,2.8,,0,10543.3,58.07,release run of 1.3 from a clean clone; SIGNOFF PASS with --release; the run went on to revision 1
+019,4f3543a,main_rev1,signoff,34.7,,2.8,,0,10535.7,54.20,release run of 1.3 from a clean clone; SIGNOFF PASS with --release; the short outline's revision 1 was not reached
