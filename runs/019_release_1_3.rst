@@ -52,6 +52,20 @@ run 018's DRC draws and recording runs read. Its own checks passed: scan shift t
 spare cells with the used list (6 of 6), the port cells, the supply wiring (0 shapes moved, removed or added)
 and the mask comparison (M1 to M7 and V1 to V6).
 
+Sign-off lines of the three levels that ran::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS lpddr6_mc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lpddr6_mc_short: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       12 of 12 items passed
+    PASS  goals        9 of 9 items passed
+    SIGNOFF PASS lpddr6_mc_rev1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The run was stopped during the short outline's revision 1 ECO, and the further DRC draws beside it with it;
+the draws that had ended are those that run 018 counts. Since the final DEFs are the same, the pictures of runs
+015 (``images/015_main_routed.png``, ``images/015_short_routed.png``) and 018
+(``images/018_main_routed.png``) show the layouts of this run.
+
 Both final DEFs and netlists of revision 0 have the SHA-256 digests of release 1.2's that the start manifest
 holds (``ab1324da560d9603`` and ``668f11092253009a`` main, ``8a74236e190f9a80`` and ``c275efa404c08a8e``
 short), so revision 0 was rebuilt byte for byte from committed files.
