@@ -12,6 +12,10 @@ CONFIG := signoff/$(LEVEL).toml
 # Patched copy of revision 1
 include eco/revision_1/revision_1.mk
 
+# Bench: the locked files with the patches of later cases applied in order
+BENCH_DIR := build/bench
+BENCH_PATCHES := eco/revision_1/bench.patch eco/revision_1/refresh_bench.patch $(wildcard tb/patches/*.patch)
+
 # Stage rules of the team's tools
 include tools/flow.mk
 include tools/views.mk
@@ -20,7 +24,7 @@ include tools/eco.mk
 include tools/reports.mk
 include scripts/checks.mk
 
-.PHONY: synth equivalence bench early early-revision-1 check-floorplan model signoff clean
+.PHONY: synth equivalence bench bench-source early early-revision-1 check-floorplan model signoff clean
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -29,7 +33,7 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(EQUIVALENCE_DIR)/passed
 
 # Design description, bench, mutants and coverage on the RTL
-bench:
+bench: bench-source
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Constraints and taps of the placed design
@@ -80,6 +84,25 @@ signoff:
 	run signoff run signoff/lpddr6_mc_short_rev1.toml $(SIGNOFF_FLAGS); \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Copy the bench and apply each patch without fuzz, stamped by content
+bench-source: $(BENCH_DIR)/tb/applied
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "patches: $(BENCH_PATCHES)"; find tb -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(BENCH_PATCHES); } \
+		> $@.$(STAMP_SUFFIX)
+	@if cmp -s $@.$(STAMP_SUFFIX) $@; then rm $@.$(STAMP_SUFFIX); else mv $@.$(STAMP_SUFFIX) $@; fi
+
+$(BENCH_DIR)/tb/applied: $(BENCH_DIR)/inputs.sha256
+	rm -rf $(BENCH_DIR)/tb
+	mkdir -p $(BENCH_DIR)
+	cp -r tb $(BENCH_DIR)/tb
+	for file in $(BENCH_PATCHES); do \
+		echo "bench: applying $$file"; \
+		patch -p1 -F0 -s --no-backup-if-mismatch -d $(BENCH_DIR) < $$file; \
+	done
+	touch $@
 
 clean:
 	rm -rf build/synth build/equivalence build/sim build/signoff build/layout

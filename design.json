@@ -56,13 +56,13 @@
   "bench": {
     "top": "lpddr6_mc_tb",
     "files": [
-      "tb/lpddr6_tb_pkg.sv",
+      "build/bench/tb/lpddr6_tb_pkg.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
-      "tb/axi_master.sv",
-      "tb/axi_scoreboard.sv",
-      "tb/lpddr6_device.sv",
-      "tb/lpddr6_mc_tb.sv",
-      "tb/register_master.sv"
+      "build/bench/tb/axi_master.sv",
+      "build/bench/tb/axi_scoreboard.sv",
+      "build/bench/tb/lpddr6_device.sv",
+      "build/bench/tb/lpddr6_mc_tb.sv",
+      "build/bench/tb/register_master.sv"
     ],
     "inc": [],
     "data": [

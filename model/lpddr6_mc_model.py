@@ -1,5 +1,6 @@
 # LPDDR6 controller reference model
 
+from collections import deque
 from dataclasses import dataclass, field
 
 OKAY = 0b00
@@ -109,14 +110,157 @@ def accept_order(requests):
     return [request for _, request in indexed]
 
 
+# Register file
+
+WORD_MASK = 0xFFFF_FFFF
+
+REG_ID = 0x00
+REG_CTRL = 0x04
+REG_STATUS = 0x08
+REG_REVISION = 0x0C
+REG_TIMING0 = 0x10
+REG_TIMING1 = 0x14
+REG_TIMING2 = 0x18
+REG_TIMING3 = 0x1C
+REG_READ_BURSTS = 0x20
+REG_WRITE_BURSTS = 0x24
+REG_ZERO_BURSTS = 0x28
+REG_META_COMMANDS = 0x2C
+REG_REFRESHES = 0x30
+REG_ERRORS = 0x34
+
+ID_VALUE = 0x4C36_4D43
+CTRL_REFRESH_EN = 1 << 0
+CTRL_REFRESH_EAGER = 1 << 1
+REVISIONS = (0, 1)
+
+TIMING_REGISTERS = (REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_TIMING3)
+COUNTERS = (REG_READ_BURSTS, REG_WRITE_BURSTS, REG_ZERO_BURSTS, REG_META_COMMANDS,
+            REG_REFRESHES, REG_ERRORS)
+RESET_VALUES = {
+    REG_CTRL: CTRL_REFRESH_EN,
+    REG_TIMING0: 0x0426_1010,
+    REG_TIMING1: 0x0908_071E,
+    REG_TIMING2: 0x1010_060C,
+    REG_TIMING3: 0x0D8A_00FA,
+}
+
+
+@dataclass(frozen=True)
+class Timing:
+    tRCD: int
+    tRP: int
+    tRAS: int
+    tRRD: int
+    tWR: int
+    tRTP: int
+    tWTR: int
+    tRTW: int
+    RL: int
+    WL: int
+    tFAW: int
+    tMD: int
+    tRFC: int
+    tREFI: int
+
+    @classmethod
+    def from_words(cls, timing0, timing1, timing2, timing3):
+        def fields(word):
+            return [(word >> shift) & 0xFF for shift in (0, 8, 16, 24)]
+        return cls(*fields(timing0), *fields(timing1), *fields(timing2),
+                   timing3 & 0xFFFF, (timing3 >> 16) & 0xFFFF)
+
+
+DEFAULT_TIMING = Timing.from_words(*(RESET_VALUES[offset] for offset in TIMING_REGISTERS))
+
+
+class RegisterFile:
+    def __init__(self, revision=0):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not modelled")
+        self.revision = revision
+        self.status = 0
+        self.controller_reset()
+
+    # Resets
+
+    def controller_reset(self):
+        self.values = dict(RESET_VALUES)
+        self.counters = dict.fromkeys(COUNTERS, 0)
+        self.timing = DEFAULT_TIMING
+
+    def register_port_reset(self):
+        # Leave every register and counter alone, as they all sit in the clk domain
+        pass
+
+    # Register port, with address bits 1 and 0 ignored
+
+    @property
+    def ctrl_mask(self):
+        if self.revision >= 1:
+            return CTRL_REFRESH_EN | CTRL_REFRESH_EAGER
+        return CTRL_REFRESH_EN
+
+    def read(self, address):
+        offset = address & 0xFC
+        if offset == REG_ID:
+            return ID_VALUE
+        if offset == REG_STATUS:
+            return self.status & 0xF
+        if offset == REG_REVISION and self.revision >= 1:
+            return self.revision
+        if offset in self.counters:
+            return self.counters[offset]
+        return self.values.get(offset, 0)
+
+    def write(self, address, value):
+        offset = address & 0xFC
+        if offset == REG_CTRL:
+            value &= self.ctrl_mask
+        elif offset not in TIMING_REGISTERS:
+            return
+        self.values[offset] = value & WORD_MASK
+        self.timing = Timing.from_words(*(self.values[word] for word in TIMING_REGISTERS))
+
+    def count(self, offset, events=1):
+        self.counters[offset] = (self.counters[offset] + events) & WORD_MASK
+
+    # Fields
+
+    @property
+    def refresh_enabled(self):
+        return bool(self.values[REG_CTRL] & CTRL_REFRESH_EN)
+
+    @property
+    def refresh_eager(self):
+        return bool(self.values[REG_CTRL] & CTRL_REFRESH_EAGER)
+
+
+def counter_property(offset):
+    def get(model):
+        return model.registers.counters[offset]
+
+    def put(model, value):
+        model.registers.counters[offset] = value & WORD_MASK
+
+    return property(get, put)
+
+
 class ControllerModel:
-    def __init__(self, initial=None):
+    read_bursts = counter_property(REG_READ_BURSTS)
+    write_bursts = counter_property(REG_WRITE_BURSTS)
+    zero_bursts = counter_property(REG_ZERO_BURSTS)
+    errors = counter_property(REG_ERRORS)
+
+    def __init__(self, initial=None, revision=0):
         self.array = {}
         self.initial = initial or (lambda key: ZERO_BURST)
-        self.read_bursts = 0
-        self.write_bursts = 0
-        self.zero_bursts = 0
-        self.errors = 0
+        self.registers = RegisterFile(revision)
+
+    # Controller reset, which keeps the DRAM and its marks
+
+    def controller_reset(self):
+        self.registers.controller_reset()
 
     # DRAM array, addressed by (sub, bank, row, col)
 
@@ -209,3 +353,217 @@ class ControllerModel:
                                    request.length, request.size)
                 reads.append((request.ident, result))
         return reads, writes
+
+
+# Refresh bounds
+
+REFRESH_SLACK = 8
+FORCED_OWED = 4
+MOST_OWED = 8
+OWED_MASK = 0xF
+
+
+def precharge_wait(timing):
+    return max(timing.tRAS, timing.WL + 2 + timing.tWR, timing.tMD, timing.tRTP, 8)
+
+
+def refresh_wait_bound(timing):
+    return precharge_wait(timing) + timing.tRP + REFRESH_SLACK
+
+
+def refresh_span(timing):
+    return timing.tRFC + refresh_wait_bound(timing)
+
+
+def eager_interval_met(timing):
+    return timing.tREFI >= refresh_span(timing)
+
+
+def eager_bounds(timing):
+    # Refuse a tREFI under the condition, since the interface then gives no bound at all
+    if not eager_interval_met(timing):
+        raise ValueError(f"tREFI {timing.tREFI} is under tRFC + tPRE + tRP + 8 = "
+                         f"{refresh_span(timing)}, so eager refresh has no bound")
+    return refresh_wait_bound(timing), 1
+
+
+def refresh_due(start, number, interval):
+    return start + number * interval
+
+
+def owed_refreshes(cycle, start, interval, issued, carried=0):
+    return carried + (cycle - start) // interval - issued
+
+
+def refresh_decision(enabled, eager, owed, waiting):
+    if not enabled or owed < 1:
+        return False
+    if eager:
+        return True
+    return not waiting or owed >= FORCED_OWED
+
+
+# Owed count of one subchannel against the tREFI timeline, and the bounds checked on it
+
+class RefreshMonitor:
+    def __init__(self, start, ctrl, timing):
+        self.start = start
+        self.interval = timing.tREFI
+        self.enabled = bool(ctrl & CTRL_REFRESH_EN)
+        self.eager = False
+        self.owed = 0
+        self.dues = deque()
+        self.last_refa = None
+        self.eager_since = None
+        self.settled_since = None
+        self.refreshes = []
+        self.most_owed = 0
+        self.most_ahead = 0
+        self.fell_due = False
+        self.violations = []
+
+    def clock(self, cycle, ctrl, timing, refa=False):
+        enabled = bool(ctrl & CTRL_REFRESH_EN)
+        eager = enabled and bool(ctrl & CTRL_REFRESH_EAGER)
+
+        # Restart the count on enable or on a new tREFI, keeping what is owed
+        if enabled and (not self.enabled or timing.tREFI != self.interval):
+            self.start = cycle
+        if not enabled:
+            self.owed = 0
+            self.dues.clear()
+        self.enabled = enabled
+        self.interval = timing.tREFI
+
+        # Follow the eager state
+        if eager and not self.eager:
+            self.eager_since = cycle
+            self.settled_since = None
+        self.eager = eager
+
+        # Add the REFA that falls due
+        elapsed = cycle - self.start
+        self.fell_due = enabled and elapsed > 0 and elapsed % self.interval == 0
+        if self.fell_due:
+            self.owed += 1
+            if self.owed > 0:
+                self.dues.append(cycle)
+
+        if refa:
+            self.take_refa(cycle, timing)
+
+        # Hold back the wait and owed bounds until nothing is owed and the last tRFC has run out.
+        # A REFA owed when the bit is set, or falling due during a drain, waits behind the REFA
+        # before it and that REFA's tRFC, so it is held to the drain spacing instead.
+        quiet = self.last_refa is None or cycle >= self.last_refa + timing.tRFC
+        if self.eager and self.settled_since is None and self.owed <= 0 and quiet:
+            self.settled_since = cycle
+
+        # Check the owed count
+        self.most_owed = max(self.most_owed, self.owed)
+        self.most_ahead = max(self.most_ahead, -self.owed)
+        if self.owed > MOST_OWED:
+            self.violations.append(f"cycle {cycle}: {self.owed} REFAs owed")
+        if self.eager and self.settled_since is not None and self.owed > 1:
+            self.violations.append(f"cycle {cycle}: {self.owed} REFAs owed with eager refresh")
+
+    def take_refa(self, cycle, timing):
+        # Count a REFA against the oldest owed one, or as one ahead while nothing is owed
+        due = None
+        if self.enabled:
+            self.owed -= 1
+            if self.dues:
+                due = self.dues.popleft()
+        self.refreshes.append((due, cycle))
+
+        # Check against the schedule that restarts when REFRESH_EN is set
+        if not self.enabled:
+            self.violations.append(f"cycle {cycle}: REFA with REFRESH_EN clear")
+        elif self.owed < 0:
+            self.violations.append(f"cycle {cycle}: REFA {-self.owed} ahead of the schedule")
+
+        # Check the wait once settled, and the drain spacing before that
+        if self.eager and self.settled_since is not None:
+            if due is not None and cycle - due > refresh_wait_bound(timing):
+                self.violations.append(f"cycle {cycle}: REFA due in cycle {due} waited "
+                                       f"{cycle - due} cycles")
+        elif self.eager:
+            since = self.eager_since
+            if self.last_refa is not None:
+                since = max(since, self.last_refa)
+            if cycle - since > refresh_span(timing):
+                self.violations.append(f"cycle {cycle}: REFA {cycle - since} cycles after "
+                                       f"cycle {since} while draining")
+        self.last_refa = cycle
+
+    def waits(self):
+        return [cycle - due for due, cycle in self.refreshes if due is not None]
+
+
+# Refresh decision of one subchannel, with every sequence as slow as the interface allows
+
+class SubchannelRefresh:
+    def __init__(self, registers, start=0, prea_wait=None):
+        self.registers = registers
+        self.cycle = start
+        self.prea_wait = prea_wait
+        self.monitor = RefreshMonitor(start, registers.read(REG_CTRL), registers.timing)
+        self.refa_cycle = None
+        self.cleared = False
+        self.free_from = start
+        self.owed = 0
+        self.decisions = []
+        self.precharges = []
+        self.left_out = []
+
+    def step(self, waiting=False):
+        cycle = self.cycle
+        timing = self.registers.timing
+        enabled = self.registers.refresh_enabled
+
+        # Leave out the REFA of a sequence in which REFRESH_EN was cleared, from revision 1 on
+        in_sequence = self.refa_cycle is not None and cycle <= self.refa_cycle
+        if in_sequence and not enabled and self.registers.revision >= 1:
+            self.cleared = True
+        refa = cycle == self.refa_cycle and not self.cleared
+        if cycle == self.refa_cycle and self.cleared:
+            self.left_out.append(cycle)
+
+        self.monitor.clock(cycle, self.registers.read(REG_CTRL), timing, refa)
+        if refa:
+            self.registers.count(REG_REFRESHES)
+
+        # Keep the block's own 4-bit owed count
+        # A REFA that finds it empty wraps it to 15, which only revision 0 lets happen.
+        if not enabled:
+            self.owed = 0
+        elif self.monitor.fell_due and not refa:
+            if self.owed != MOST_OWED:
+                self.owed = (self.owed + 1) & OWED_MASK
+        elif refa and not self.monitor.fell_due:
+            self.owed = (self.owed - 1) & OWED_MASK
+
+        # Decide, then fix the sequence with the timing of this cycle
+        if cycle >= self.free_from and refresh_decision(enabled, self.registers.refresh_eager,
+                                                        self.owed, waiting):
+            wait = precharge_wait(timing) if self.prea_wait is None else self.prea_wait(cycle)
+            if not 0 <= wait <= precharge_wait(timing):
+                raise ValueError(f"a PREA wait of {wait} cycles is over tPRE")
+
+            # Spend the whole slack between tRP and the REFA, the latest the interface allows
+            self.refa_cycle = cycle + wait + timing.tRP + REFRESH_SLACK
+            self.cleared = False
+            self.free_from = self.refa_cycle + timing.tRFC
+            self.decisions.append(cycle)
+            self.precharges.append(cycle + wait)
+
+        self.cycle += 1
+
+    def run(self, until, waiting=False, writes=()):
+        pending = deque(sorted(writes))
+        while self.cycle < until:
+            while pending and pending[0][0] <= self.cycle:
+                _, address, value = pending.popleft()
+                self.registers.write(address, value)
+            self.step(waiting(self.cycle) if callable(waiting) else waiting)
+        return self.monitor

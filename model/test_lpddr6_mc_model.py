@@ -1,7 +1,9 @@
 # Reference model tests
 
+import random
 import subprocess
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import pytest
@@ -9,6 +11,13 @@ import pytest
 from lpddr6_mc_model import (BURST_FIXED, BURST_INCR, BURST_WRAP, DECERR, FULL_STROBE,
                              KIND_APERTURE, KIND_DATA, KIND_ERROR, OKAY, SLVERR, ZERO_BURST,
                              ControllerModel, Request, aperture_address, data_address, decode)
+from lpddr6_mc_model import (DEFAULT_TIMING, ID_VALUE, REG_CTRL, REG_ERRORS, REG_ID,
+                             REG_READ_BURSTS, REG_REFRESHES, REG_REVISION, REG_STATUS,
+                             REG_TIMING0, REG_TIMING1, REG_TIMING3, RefreshMonitor, RegisterFile,
+                             SubchannelRefresh, eager_bounds, eager_interval_met, owed_refreshes,
+                             precharge_wait, refresh_decision, refresh_due, refresh_span,
+                             refresh_wait_bound)
+from lpddr6_mc_model import FORCED_OWED
 
 MODEL_DIR = Path(__file__).resolve().parent
 VECTORS = MODEL_DIR.parent / "tests/cases/address_map_vectors.hex"
@@ -283,3 +292,472 @@ def test_vectors_are_up_to_date(tmp_path):
     subprocess.run([sys.executable, str(MODEL_DIR / "make_vectors.py"), "--output", str(output)],
                    check=True, cwd=MODEL_DIR)
     assert output.read_text() == VECTORS.read_text()
+
+
+# Registers
+
+def timing3(tRFC, tREFI):
+    return (tREFI << 16) | tRFC
+
+
+@pytest.mark.parametrize("revision, address, value, expected", [
+    (0, REG_CTRL, 0xFFFF_FFFE, 0x0),
+    (1, REG_CTRL, 0xFFFF_FFFE, 0x2),
+    (0, REG_CTRL, 0xFFFF_FFFF, 0x1),
+    (1, REG_CTRL, 0xFFFF_FFFF, 0x3),
+    (0, REG_REVISION, 0xFFFF_FFFF, 0x0),
+    (1, REG_REVISION, 0xFFFF_FFFF, 0x1),
+])
+def test_register_write_then_read(revision, address, value, expected):
+    registers = RegisterFile(revision)
+    registers.write(address, value)
+    assert registers.read(address) == expected
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_register_reset_values(revision):
+    registers = RegisterFile(revision)
+    assert registers.read(REG_ID) == ID_VALUE
+    assert registers.read(REG_CTRL) == 0x1
+    assert registers.read(REG_REVISION) == revision
+    assert [registers.read(offset) for offset in range(REG_TIMING0, REG_TIMING3 + 4, 4)] == \
+        [0x0426_1010, 0x0908_071E, 0x1010_060C, 0x0D8A_00FA]
+    assert [registers.read(offset) for offset in range(REG_READ_BURSTS, REG_ERRORS + 4, 4)] == [0] * 6
+    assert registers.timing == DEFAULT_TIMING
+    assert (DEFAULT_TIMING.tRCD, DEFAULT_TIMING.tRP, DEFAULT_TIMING.tRAS, DEFAULT_TIMING.tRRD) == \
+        (16, 16, 38, 4)
+    assert (DEFAULT_TIMING.tWR, DEFAULT_TIMING.tRTP, DEFAULT_TIMING.tWTR, DEFAULT_TIMING.tRTW) == \
+        (30, 7, 8, 9)
+    assert (DEFAULT_TIMING.RL, DEFAULT_TIMING.WL, DEFAULT_TIMING.tFAW, DEFAULT_TIMING.tMD) == \
+        (12, 6, 16, 16)
+    assert (DEFAULT_TIMING.tRFC, DEFAULT_TIMING.tREFI) == (250, 3466)
+
+
+def test_controller_reset_clears_eager_refresh():
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    registers.write(REG_TIMING3, timing3(200, 1000))
+    registers.count(REG_REFRESHES, 5)
+    registers.controller_reset()
+    assert registers.read(REG_CTRL) == 0x1
+    assert registers.read(REG_TIMING3) == 0x0D8A_00FA
+    assert registers.read(REG_REFRESHES) == 0
+    assert registers.read(REG_REVISION) == 1
+    assert not registers.refresh_eager
+
+
+def test_register_port_reset_keeps_registers():
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    registers.write(REG_TIMING1, 0x0908_0720)
+    registers.count(REG_REFRESHES, 5)
+    registers.register_port_reset()
+    assert registers.read(REG_CTRL) == 0x3
+    assert registers.timing.tWR == 32
+    assert registers.read(REG_REFRESHES) == 5
+
+    # Repeat the write cut by the reset
+    registers.write(REG_CTRL, 0x3)
+    assert registers.read(REG_CTRL) == 0x3
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_read_only_and_unmapped_registers(revision):
+    registers = RegisterFile(revision)
+    registers.status = 0xFF
+    for offset in [REG_ID, REG_STATUS, REG_REVISION, REG_READ_BURSTS, REG_ERRORS, 0x38, 0xFC]:
+        registers.write(offset, 0x1234_5678)
+    assert registers.read(REG_ID) == ID_VALUE
+    assert registers.read(REG_STATUS) == 0xF
+    assert registers.read(REG_REVISION) == revision
+    assert registers.read(REG_READ_BURSTS) == 0
+    assert [registers.read(offset) for offset in range(0x38, 0x100, 4)] == [0] * 50
+
+    # Ignore address bits 1 and 0
+    registers.write(REG_CTRL | 0x3, 0x0)
+    assert registers.read(REG_CTRL | 0x2) == 0x0
+
+
+def test_counters_wrap():
+    registers = RegisterFile(1)
+    registers.count(REG_REFRESHES, (1 << 32) - 1)
+    registers.count(REG_REFRESHES, 2)
+    assert registers.read(REG_REFRESHES) == 1
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        RegisterFile(2)
+
+
+def test_model_counts_into_registers():
+    model = ControllerModel(old_content, revision=1)
+    line = data_address(0, 2, 5, 9)
+    model.write(line, [(pattern(21), FULL_STROBE), (pattern(22), FULL_STROBE)])
+    model.read(line)
+    model.read(0x3E0)
+    assert model.registers.read(REG_READ_BURSTS) == 2
+    assert model.registers.read(REG_ERRORS) == 1
+
+    # Keep the DRAM across a controller reset
+    model.controller_reset()
+    assert model.registers.read(REG_READ_BURSTS) == 0
+    assert model.read(line).beats == [pattern(21), pattern(22)]
+
+
+# Refresh bounds
+
+def test_refresh_bounds_at_defaults():
+    assert precharge_wait(DEFAULT_TIMING) == 38
+    assert refresh_wait_bound(DEFAULT_TIMING) == 62
+    assert refresh_span(DEFAULT_TIMING) == 312
+    assert eager_interval_met(DEFAULT_TIMING)
+    assert eager_bounds(DEFAULT_TIMING) == (62, 1)
+    assert round(100 * refresh_span(DEFAULT_TIMING) / DEFAULT_TIMING.tREFI) == 9
+
+
+@pytest.mark.parametrize("changes, expected", [
+    ({"WL": 16, "tWR": 40}, 58),
+    ({"tRAS": 50}, 50),
+    ({"tMD": 60}, 60),
+    ({"tRAS": 1, "WL": 4, "tWR": 1, "tMD": 1, "tRTP": 70}, 70),
+    ({"tRAS": 1, "WL": 4, "tWR": 1, "tMD": 1, "tRTP": 1}, 8),
+])
+def test_precharge_wait_takes_the_slowest_rule(changes, expected):
+    assert precharge_wait(replace(DEFAULT_TIMING, **changes)) == expected
+
+
+def test_short_refresh_interval_has_no_bound():
+    assert eager_bounds(replace(DEFAULT_TIMING, tREFI=312)) == (62, 1)
+    for timing in [replace(DEFAULT_TIMING, tREFI=311), replace(DEFAULT_TIMING, tRFC=3500)]:
+        assert not eager_interval_met(timing)
+        with pytest.raises(ValueError):
+            eager_bounds(timing)
+
+
+@pytest.mark.parametrize("enabled, eager, owed, waiting, decide", [
+    (True, False, 1, False, True),
+    (True, False, 1, True, False),
+    (True, False, 3, True, False),
+    (True, False, 4, True, True),
+    (True, True, 1, True, True),
+    (True, True, 0, False, False),
+    (False, True, 1, False, False),
+    (False, False, 4, True, False),
+])
+def test_refresh_decision(enabled, eager, owed, waiting, decide):
+    assert refresh_decision(enabled, eager, owed, waiting) == decide
+
+
+# Owed count
+
+START = 300
+TREFI = 3466
+
+
+def test_owed_count_follows_the_refresh_interval():
+    refresh = SubchannelRefresh(RegisterFile(0), start=START)
+    for cycle in range(START, START + 3 * TREFI + 2):
+        refresh.step(waiting=True)
+        assert refresh.monitor.owed == owed_refreshes(cycle, START, TREFI, 0)
+    assert list(refresh.monitor.dues) == [refresh_due(START, number, TREFI) for number in (1, 2, 3)]
+    assert refresh.monitor.refreshes == []
+
+
+def test_refresh_interval_write_restarts_count():
+    registers = RegisterFile(0)
+    refresh = SubchannelRefresh(registers, start=START)
+    change = START + 2 * TREFI + 100
+    writes = [(START + 5000, REG_TIMING3, timing3(250, TREFI)),
+              (change, REG_TIMING3, timing3(250, 1000))]
+
+    # Keep the count through a write of the same value
+    refresh.run(START + 2 * TREFI + 1, waiting=True, writes=writes)
+    assert refresh.monitor.owed == 2
+
+    # Keep what is owed and start again from the new value
+    refresh.run(change + 1000, waiting=True, writes=writes[1:])
+    assert refresh.monitor.owed == 2
+    refresh.step(waiting=True)
+    assert refresh.monitor.owed == owed_refreshes(change + 1000, change, 1000, 0, carried=2) == 3
+
+
+def test_refresh_disable_drops_owed():
+    registers = RegisterFile(1)
+    refresh = SubchannelRefresh(registers, start=START)
+    enable = START + 3 * TREFI
+    monitor = refresh.run(enable, waiting=True, writes=[(START + 2 * TREFI + 10, REG_CTRL, 0x0)])
+    assert monitor.owed == 0
+    monitor = refresh.run(enable + TREFI + 1, waiting=True, writes=[(enable, REG_CTRL, 0x1)])
+    assert monitor.owed == 1
+    assert list(monitor.dues) == [enable + TREFI]
+    assert monitor.refreshes == []
+
+
+# Refresh sequences
+
+@pytest.mark.parametrize("waiting", [False, True])
+def test_eager_refresh_meets_its_bounds(waiting):
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    monitor = SubchannelRefresh(registers, start=START).run(START + 20 * TREFI, waiting=waiting)
+    assert monitor.violations == []
+    assert monitor.most_owed == 1
+    assert max(monitor.waits()) == 62
+    assert len(monitor.refreshes) == registers.read(REG_REFRESHES) == 19
+
+
+def test_eager_refresh_with_random_traffic():
+    rng = random.Random(7)
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    refresh = SubchannelRefresh(registers, start=START, prea_wait=lambda cycle: rng.randint(0, 38))
+    monitor = refresh.run(START + 40 * TREFI, waiting=lambda cycle: rng.random() < 0.8)
+    assert monitor.violations == []
+    assert monitor.most_owed == 1
+    assert max(monitor.waits()) <= 62
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_traffic_forces_refresh_at_four_owed(revision):
+    registers = RegisterFile(revision)
+    registers.write(REG_CTRL, 0x3 if revision == 0 else 0x1)
+    refresh = SubchannelRefresh(registers, start=START)
+    monitor = refresh.run(START + 20 * TREFI, waiting=True)
+    assert monitor.violations == []
+    assert monitor.most_owed == 4
+    assert refresh.decisions[:2] == [refresh_due(START, 4, TREFI), refresh_due(START, 5, TREFI)]
+    refas = [cycle for _, cycle in monitor.refreshes[:2]]
+    assert refas == [cycle + 62 for cycle in refresh.decisions[:2]]
+
+
+def test_eager_bit_clear_matches_revision_0():
+    runs = []
+    for revision, ctrl in [(0, 0x3), (1, 0x1)]:
+        registers = RegisterFile(revision)
+        registers.write(REG_CTRL, ctrl)
+        refresh = SubchannelRefresh(registers, start=START)
+        monitor = refresh.run(START + 40 * TREFI, waiting=lambda cycle: cycle // 25000 % 2 == 0)
+        runs.append((monitor.refreshes, monitor.most_owed))
+    assert runs[0] == runs[1]
+    assert runs[0][1] == 4
+    assert len(runs[0][0]) == 39
+
+
+def test_setting_eager_drains_owed_refreshes():
+    registers = RegisterFile(1)
+    refresh = SubchannelRefresh(registers, start=START)
+    write = START + 4 * TREFI + 1000
+    monitor = refresh.run(START + 12 * TREFI, waiting=True, writes=[(write, REG_CTRL, 0x3)])
+    assert monitor.violations == []
+
+    # Space the three owed REFAs by at most tRFC + tPRE + tRP + 8, then settle
+    drained = [cycle - write for _, cycle in monitor.refreshes[1:4]]
+    assert drained == [62, 62 + 312, 62 + 2 * 312]
+    assert monitor.settled_since == write + 62 + 2 * 312 + 250
+    assert monitor.waits()[4:] == [62] * (len(monitor.refreshes) - 4)
+
+
+def test_monitor_flags_a_late_drain_refa():
+    monitor = RefreshMonitor(START, 0x1, DEFAULT_TIMING)
+    write = refresh_due(START, 3, TREFI) + 100
+    refas = {write + 312, write + 312 + 313}
+    for cycle in range(START, write + 1000):
+        ctrl = 0x3 if cycle >= write else 0x1
+        monitor.clock(cycle, ctrl, DEFAULT_TIMING, refa=cycle in refas)
+    assert monitor.owed == 1
+    assert monitor.violations == [f"cycle {write + 625}: REFA 313 cycles after cycle {write + 312} "
+                                  "while draining"]
+
+
+def test_setting_eager_with_one_owed_drains_first():
+    registers = RegisterFile(1)
+    refresh = SubchannelRefresh(registers, start=START)
+    due = refresh_due(START, 2, TREFI)
+    write = due - 10
+    monitor = refresh.run(due + 800, waiting=True, writes=[(write, REG_CTRL, 0x3)])
+
+    # Let the REFA due just after the write wait for the older one and its tRFC
+    assert monitor.violations == []
+    assert monitor.most_owed == 2
+    assert monitor.refreshes == [(refresh_due(START, 1, TREFI), write + 62), (due, write + 62 + 312)]
+    assert monitor.settled_since == write + 62 + 312 + 250
+
+
+def test_sequence_ends_after_refresh_is_disabled():
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    due = refresh_due(START, 1, TREFI)
+    monitor = SubchannelRefresh(registers, start=START).run(START + 3 * TREFI,
+                                                            writes=[(due + 5, REG_CTRL, 0x0)])
+    assert monitor.refreshes == []
+    assert registers.read(REG_REFRESHES) == 0
+
+
+def test_short_refresh_interval_breaks_the_wait_bound():
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    registers.write(REG_TIMING3, timing3(250, 311))
+    monitor = SubchannelRefresh(registers, start=START).run(START + 20 * 311, waiting=True)
+    assert monitor.most_owed == 1
+    assert max(monitor.waits()) > 62
+    assert len(monitor.violations) > 10
+    assert monitor.violations[0].endswith("waited 63 cycles")
+
+
+# Clearing REFRESH_EN
+
+def clear_and_set(revision, restart_offset, ctrl=0x1, waiting=False, interval=TREFI):
+    registers = RegisterFile(revision)
+    registers.write(REG_CTRL, ctrl)
+    registers.write(REG_TIMING3, timing3(250, interval))
+    refresh = SubchannelRefresh(registers, start=START)
+    decision = refresh_due(START, FORCED_OWED if waiting else 1, interval)
+    restart = decision + restart_offset
+    writes = [(decision + 5, REG_CTRL, 0x0), (restart, REG_CTRL, ctrl)]
+    return registers, refresh, decision, restart, writes
+
+
+@pytest.mark.parametrize("clear, kept", [(1, False), (38, False), (62, False), (63, True)])
+def test_clear_inside_a_sequence_leaves_the_refa_out(clear, kept):
+    registers = RegisterFile(1)
+    refresh = SubchannelRefresh(registers, start=START)
+    due = refresh_due(START, 1, TREFI)
+    monitor = refresh.run(START + 4 * TREFI, writes=[(due + clear, REG_CTRL, 0x0)])
+
+    # Send the PREA and hold the subchannel whether or not the REFA goes out
+    assert refresh.decisions == [due]
+    assert refresh.precharges == [due + 38]
+    assert refresh.free_from == due + 62 + 250
+    assert monitor.violations == []
+    if kept:
+        assert monitor.refreshes == [(due, due + 62)]
+        assert refresh.left_out == []
+    else:
+        assert monitor.refreshes == []
+        assert refresh.left_out == [due + 62]
+    assert registers.read(REG_REFRESHES) == len(monitor.refreshes)
+
+
+def test_revision_0_sends_the_refa_after_a_clear():
+    registers = RegisterFile(0)
+    refresh = SubchannelRefresh(registers, start=START)
+    due = refresh_due(START, 1, TREFI)
+    monitor = refresh.run(START + 4 * TREFI, writes=[(due + 5, REG_CTRL, 0x0)])
+    assert refresh.precharges == [due + 38]
+    assert refresh.left_out == []
+    assert monitor.refreshes == [(None, due + 62)]
+    assert registers.read(REG_REFRESHES) == 1
+    assert monitor.violations == [f"cycle {due + 62}: REFA with REFRESH_EN clear"]
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_clear_then_set_inside_a_sequence(revision):
+    registers, refresh, decision, restart, writes = clear_and_set(revision, 30)
+    monitor = refresh.run(decision + 63, writes=writes)
+    assert refresh.precharges == [decision + 38]
+    assert refresh.free_from == decision + 62 + 250
+    if revision == 0:
+        # Lower the emptied count, which wraps to 15
+        assert monitor.refreshes == [(None, decision + 62)]
+        assert refresh.owed == 15
+        assert monitor.violations == [f"cycle {decision + 62}: REFA 1 ahead of the schedule"]
+    else:
+        assert monitor.refreshes == []
+        assert refresh.left_out == [decision + 62]
+        assert refresh.owed == 0
+        assert monitor.violations == []
+
+
+@pytest.mark.parametrize("waiting, back_to_back", [(True, 12), (False, 15)])
+def test_revision_0_wrap_refreshes_back_to_back(waiting, back_to_back):
+    # Use a tREFI long enough that no REFA falls due during the run
+    interval = 8000
+    registers, refresh, decision, restart, writes = clear_and_set(0, 30, waiting=waiting,
+                                                                  interval=interval)
+    monitor = refresh.run(restart + interval, waiting=waiting, writes=writes)
+    refas = [cycle for _, cycle in monitor.refreshes]
+    assert refas == [decision + 62 + 312 * number for number in range(1 + back_to_back)]
+    assert refresh.owed == 15 - back_to_back
+    assert monitor.most_ahead == 1 + back_to_back
+
+
+@pytest.mark.parametrize("restart_offset", [6, 40, 62, 400])
+@pytest.mark.parametrize("ctrl, waiting", [(0x1, False), (0x3, True)])
+def test_set_restarts_the_schedule(restart_offset, ctrl, waiting):
+    registers, refresh, decision, restart, writes = clear_and_set(1, restart_offset, ctrl=ctrl)
+    monitor = refresh.run(restart + 3 * TREFI + 63, waiting=waiting, writes=writes)
+
+    # Send nothing before restart + tREFI, then each REFA as it falls due
+    dues = [refresh_due(restart, number, TREFI) for number in (1, 2, 3)]
+    assert refresh.decisions == [decision] + dues
+    assert monitor.refreshes == [(due, due + 62) for due in dues]
+    assert refresh.left_out == [decision + 62]
+    assert monitor.start == restart
+    assert monitor.most_ahead == 0
+    assert monitor.violations == []
+
+
+@pytest.mark.parametrize("revision, waiting, most_ahead", [
+    (0, True, 13),
+    (0, False, 16),
+    (1, True, 0),
+    (1, False, 0),
+])
+def test_refas_ahead_of_the_schedule(revision, waiting, most_ahead):
+    registers, refresh, decision, restart, writes = clear_and_set(revision, 30, waiting=waiting)
+    monitor = refresh.run(restart + 4 * TREFI, waiting=waiting, writes=writes)
+
+    # Count the wrapped REFA too, as it goes out after the set
+    assert monitor.most_ahead == most_ahead
+    if revision == 0:
+        assert monitor.violations[0] == f"cycle {decision + 62}: REFA 1 ahead of the schedule"
+    else:
+        assert monitor.violations == []
+
+
+@pytest.mark.parametrize("revision, refreshes", [(0, 19), (1, 3)])
+def test_refreshes_counter_after_clear_and_set(revision, refreshes):
+    registers, refresh, decision, restart, writes = clear_and_set(revision, 30)
+    monitor = refresh.run(restart + 3 * TREFI + 63, writes=writes)
+    assert len(monitor.refreshes) == refreshes
+    assert registers.read(REG_REFRESHES) == refreshes
+    assert refresh.left_out == ([] if revision == 0 else [decision + 62])
+
+
+def test_clear_and_set_with_random_traffic():
+    rng = random.Random(11)
+
+    # Clear just after a REFA falls due, and lengthen tRP so that most clears land in a sequence
+    timing0 = 0x0426_FF10
+    writes = []
+    cycle = START
+    for _ in range(40):
+        cycle += rng.randint(1, 3) * TREFI + rng.randint(0, 300)
+        writes.append((cycle, REG_CTRL, 0x0))
+        cycle += rng.randint(1, 300)
+        writes.append((cycle, REG_CTRL, rng.choice([0x1, 0x3])))
+    traffic = [rng.random() < 0.7 for _ in range(cycle + 2 * TREFI)]
+    waits = [rng.randint(0, 38) for _ in range(cycle + 2 * TREFI)]
+
+    runs = {}
+    for revision in (0, 1):
+        registers = RegisterFile(revision)
+        registers.write(REG_TIMING0, timing0)
+        refresh = SubchannelRefresh(registers, start=START, prea_wait=lambda cycle: waits[cycle])
+        monitor = refresh.run(cycle + 2 * TREFI, waiting=lambda cycle: traffic[cycle],
+                              writes=writes)
+        runs[revision] = (refresh, monitor, registers.read(REG_REFRESHES))
+        print(f"revision {revision}: {len(monitor.refreshes)} REFAs, "
+              f"{len(refresh.left_out)} left out, {monitor.most_ahead} ahead at most")
+
+    refresh, monitor, counted = runs[1]
+    assert refresh.left_out
+    assert monitor.violations == []
+    assert monitor.most_ahead == 0
+    assert counted == len(monitor.refreshes)
+
+    refresh, monitor, counted = runs[0]
+    assert monitor.violations
+    assert monitor.most_ahead > 0
+    assert counted == len(monitor.refreshes)

@@ -10,6 +10,7 @@ module bank_scheduler
   input  logic                  scan_en,
   input  mc_timing_t            timing,
   input  logic                  refresh_enable,
+  input  logic                  refresh_eager,
   input  logic                  dfi_init_complete,
 
   input  logic                  rq_enq_valid,
@@ -190,6 +191,7 @@ module bank_scheduler
     .reset             (reset),
     .timing            (timing),
     .refresh_enable    (refresh_enable),
+    .refresh_eager     (refresh_eager),
     .dfi_init_complete (dfi_init_complete),
     .timers_idle       (timers_idle),
     .precharge_all_ok  (precharge_all_ok),

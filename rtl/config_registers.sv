@@ -18,6 +18,7 @@ module config_registers
 
   output mc_timing_t  timing,
   output logic        refresh_enable,
+  output logic        refresh_eager,
 
   input  logic        dfi_init_complete,
   input  logic        read_queue_empty,
@@ -27,6 +28,7 @@ module config_registers
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4C36_4D43;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0001;
   localparam logic [31:0] TIMING0_RESET = 32'h0426_1010;
   localparam logic [31:0] TIMING1_RESET = 32'h0908_071E;
   localparam logic [31:0] TIMING2_RESET = 32'h1010_060C;
@@ -35,6 +37,7 @@ module config_registers
   localparam logic [5:0] INDEX_ID = 6'h00;
   localparam logic [5:0] INDEX_CTRL = 6'h01;
   localparam logic [5:0] INDEX_STATUS = 6'h02;
+  localparam logic [5:0] INDEX_REVISION = 6'h03;
   localparam logic [5:0] INDEX_TIMING0 = 6'h04;
   localparam logic [5:0] INDEX_TIMING1 = 6'h05;
   localparam logic [5:0] INDEX_TIMING2 = 6'h06;
@@ -59,8 +62,10 @@ module config_registers
   always_ff @(posedge clk) begin
     if (reset) begin
       refresh_enable <= 1'b1;
+      refresh_eager <= 1'b0;
     end else if (write_access && index == INDEX_CTRL) begin
       refresh_enable <= access_wdata[0];
+      refresh_eager <= access_wdata[1];
     end
   end
 
@@ -187,8 +192,9 @@ module config_registers
   always_comb begin
     case (index)
       INDEX_ID:            read_word = ID_VALUE;
-      INDEX_CTRL:          read_word = {31'd0, refresh_enable};
+      INDEX_CTRL:          read_word = {30'd0, refresh_eager, refresh_enable};
       INDEX_STATUS:        read_word = {28'd0, startup_done, write_queue_empty, read_queue_empty, dfi_init_complete};
+      INDEX_REVISION:      read_word = REVISION_VALUE;
       INDEX_TIMING0:       read_word = timing_word[0];
       INDEX_TIMING1:       read_word = timing_word[1];
       INDEX_TIMING2:       read_word = timing_word[2];

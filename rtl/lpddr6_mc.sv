@@ -420,6 +420,7 @@ module lpddr6_mc
   // Schedule commands
   mc_timing_t      timing;
   logic            refresh_enable;
+  logic            refresh_eager;
   logic [1:0]      view_slot;
   logic [1:0]      view_write_back;
   logic [1:0][1:0] view_quarter;
@@ -451,6 +452,7 @@ module lpddr6_mc
     .scan_en                (scan_en),
     .timing                 (timing),
     .refresh_enable         (refresh_enable),
+    .refresh_eager          (refresh_eager),
     .dfi_init_complete      (dfi_init_complete),
     .rq_enq_valid           (rq_enq_valid),
     .rq_enq_request         (rq_enq_request),
@@ -699,6 +701,7 @@ module lpddr6_mc
     .access_rdata      (access_rdata),
     .timing            (timing),
     .refresh_enable    (refresh_enable),
+    .refresh_eager     (refresh_eager),
     .dfi_init_complete (dfi_init_complete),
     .read_queue_empty  (read_queue_empty),
     .write_queue_empty (write_queue_empty),

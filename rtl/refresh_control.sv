@@ -9,6 +9,7 @@ module refresh_control
   input  mc_timing_t      timing,
   // verilator lint_on UNUSEDSIGNAL
   input  logic            refresh_enable,
+  input  logic            refresh_eager,
   input  logic            dfi_init_complete,
 
   input  logic [1:0]      timers_idle,
@@ -74,12 +75,15 @@ module refresh_control
     logic        due;
     logic        counted;
     logic        want;
+    logic        owed_any;
+    logic        refresh_go;
     logic        owed_down;
     logic        settled;
 
     assign due = until_due == 16'd0;
     assign counted = due && !interval_changed;
-    assign want = refresh_enable && owed != 4'd0 && (owed >= URGENT || !pending[side]);
+    assign owed_any = owed != 4'd0;
+    assign want = refresh_enable && owed != 4'd0 && (owed >= URGENT || refresh_eager || !pending[side]);
 
     // Step through the sequence
     always_ff @(posedge clk) begin
@@ -128,7 +132,7 @@ module refresh_control
           REFRESH: begin
             if (refresh_ready[side]) begin
               until_recovered <= timing.t_rfc - 16'd1;
-              owed_down <= 1'b1;
+              owed_down <= owed_any;
               state <= RECOVER;
             end
           end
@@ -164,14 +168,19 @@ module refresh_control
       end
     end
 
+    // Leave the REFA out when none is owed
+    // Only a REFRESH_EN clear after the decision empties the count, and lowering it then would wrap it.
+    // The sequence still waits out tRFC, so the state machine is unchanged.
+    assign refresh_go = refresh_ready[side] && owed_any;
+
     // Keep both subchannels quiet until every bank has had its write-back
     assign block[side] = state != RUN || !startup_done;
     assign request[side] = (state == PRECHARGE && precharge_all_ready[side])
                         || (state == WRITE_BACK && closed_ready[16 * side + int'(bank)])
-                        || (state == REFRESH && refresh_ready[side]);
+                        || (state == REFRESH && refresh_go);
     assign request_command[side] = state == PRECHARGE ? CMD_PREA : state == WRITE_BACK ? CMD_MRW : CMD_REFA;
     assign request_bank[side] = state == WRITE_BACK ? bank : 4'd0;
-    assign refresh_issued[side] = state == REFRESH && refresh_ready[side];
+    assign refresh_issued[side] = state == REFRESH && refresh_go;
     assign side_ready[side] = started;
   end
 
