@@ -1,4 +1,5 @@
 # Revision 1 in metal on release 1.2's final layouts, run by laypnr
+# Retired: the Makefile no longer includes this file, and its rules run at commit 6fbf3a3
 
 # Each outline's ECO starts from its release 1.2 database and writes a flow variant of its own
 ECO_VARIANT := revision_1
@@ -107,3 +108,57 @@ eco-timing:
 			> /dev/null; \
 		grep '^eco:' $(ECO_WORK)/logs/timing_$$corner.log; \
 	done
+
+# Synthesize revision 1's patched copy with the frozen settings. Its netlist is the reference of the ECO and is
+# never laid out. It is stamped by the content of the copy's RTL, so that a change of the bench or model alone
+# keeps it.
+REVISION_1_NETLIST := $(REVISION_1_DIR)/synth/$(TOP).v
+REVISION_1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_1_DESIGN)"))["files"]))')
+
+.PHONY: revision-1-synth
+revision-1-synth: $(REVISION_1_NETLIST)
+
+$(REVISION_1_DIR)/synth/inputs.sha256: $(REVISION_1_DESIGN) FORCE
+	@mkdir -p $(@D)
+	@{ gatesyn --version; cd $(REVISION_1_SOURCE) && sha256sum $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	   cd $(CURDIR) && sha256sum constraints/$(TOP).sdc tools/synth.tcl; } > $@.$(STAMP_SUFFIX)
+	@if cmp -s $@.$(STAMP_SUFFIX) $@; then rm $@.$(STAMP_SUFFIX); else mv $@.$(STAMP_SUFFIX) $@; echo "synthesis: revision 1's inputs changed"; fi
+
+$(REVISION_1_NETLIST): $(REVISION_1_DIR)/synth/inputs.sha256
+	@echo "synthesis: revision 1, log in $(@D)/synth.log"
+	gatesyn tools/synth.tcl $(@D) $(REVISION_1_RTL_FILES) 2>&1 | tee $(@D)/synth.log
+
+# Fit of revision 1 to release 1.2's spare cells and slack. The synthesized netlists and the final layouts are
+# only read, so these rules have no prerequisites and never rerun synthesis or a layout stage. The timing run
+# makes the change on the spare cells in its own session and saves nothing of it.
+REVISION_1_FIT_DIR := build/revision_1_fit
+REVISION_1_FIT_OUT := $(REVISION_1_FIT_DIR)/$(OUTLINE)
+
+.PHONY: revision-1-fit revision-1-fit-outline
+revision-1-fit:
+	@for file in $(SYNTH_NETLIST) $(REVISION_1_NETLIST); do test -s $$file || \
+	   { echo "revision-1-fit: $$file is missing"; exit 1; }; done
+	@mkdir -p $(REVISION_1_FIT_DIR)
+	python3 eco/revision_1/netlist_diff.py $(SYNTH_NETLIST) $(REVISION_1_NETLIST) | tee $(REVISION_1_FIT_DIR)/netlist_diff.txt
+	$(MAKE) --no-print-directory revision-1-fit-outline OUTLINE=main
+	$(MAKE) --no-print-directory revision-1-fit-outline OUTLINE=short
+
+revision-1-fit-outline:
+	@test -n "$(LAYPNR)" || { echo "revision-1-fit: laypnr is not on PATH"; exit 1; }
+	@for file in $(FINAL_DEF) $(LAYOUT_RESULTS)/6_final.odb $(REVISION_1_NETLIST) \
+	   build/signoff/$(LEVEL)/parasitics/SS.spef build/signoff/$(LEVEL)/parasitics/FF.spef; do \
+	   test -s $$file || { echo "revision-1-fit: $$file is missing"; exit 1; }; done
+	@mkdir -p $(REVISION_1_FIT_OUT)/reports
+	@echo "revision-1-fit: spare cells of the $(OUTLINE) outline, table in $(REVISION_1_FIT_OUT)/spare_fit.txt"
+	python3 eco/revision_1/spare_fit.py $(FINAL_DEF) --outline $(OUTLINE) --reference $(REVISION_1_NETLIST) \
+		--mapping $(REVISION_1_FIT_OUT)/spare_fit.tsv | tee $(REVISION_1_FIT_OUT)/spare_fit.txt
+	@echo "revision-1-fit: slack of the $(OUTLINE) outline on 4 threads, logs in $(REVISION_1_FIT_OUT)/fit_timing_*.log"
+	$(REVISION_1_FIT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=fit_timing_slow
+	$(REVISION_1_FIT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=fit_timing_fast
+
+# Each corner is timed in a session of its own, as sign-off times it
+REVISION_1_FIT_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/eco/revision_1/fit_timing.tcl \
+	LOG_DIR=$(CURDIR)/$(REVISION_1_FIT_OUT) REPORTS_DIR=$(CURDIR)/$(REVISION_1_FIT_OUT)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(REVISION_1_FIT_OUT)/reports FIT_REPORTS=$(CURDIR)/$(REVISION_1_FIT_OUT)/reports \
+	FIT_SDC=$(CURDIR)/constraints/lpddr6_mc_func.sdc FIT_PARASITICS=$(CURDIR)/build/signoff/$(LEVEL)/parasitics \
+	FIT_MAPPING=$(CURDIR)/$(REVISION_1_FIT_OUT)/spare_fit.tsv
