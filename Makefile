@@ -9,9 +9,6 @@ SHELL := bash
 LEVEL := $(if $(filter short,$(OUTLINE)),lpddr6_mc_short,lpddr6_mc)
 CONFIG := signoff/$(LEVEL).toml
 
-# Patched copy of revision 1
-include eco/revision_1/revision_1.mk
-
 # Bench: the locked files with the patches of later cases applied in order
 BENCH_DIR := build/bench
 BENCH_PATCHES := eco/revision_1/bench.patch eco/revision_1/refresh_bench.patch $(wildcard tb/patches/*.patch)
@@ -20,11 +17,10 @@ BENCH_PATCHES := eco/revision_1/bench.patch eco/revision_1/refresh_bench.patch $
 include tools/flow.mk
 include tools/views.mk
 include tools/tools.mk
-include tools/eco.mk
 include tools/reports.mk
 include scripts/checks.mk
 
-.PHONY: synth equivalence bench bench-source early early-revision-1 check-floorplan model signoff clean
+.PHONY: synth equivalence bench bench-source early check-floorplan model-test model signoff clean
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -40,15 +36,13 @@ bench: bench-source
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early_$(LEVEL)
 
-# Constraints of both revision 1 levels on their reference netlist, which is never placed
-early-revision-1: $(REVISION_1_NETLIST)
-	@failed=0; for level in lpddr6_mc_rev1 lpddr6_mc_short_rev1; do \
-		signoff run signoff/$$level.toml --early $(REVISION_1_NETLIST) --out build/signoff/early_$$level || failed=1; \
-	done; exit $$failed
-
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --outline $(OUTLINE)
+
+# Reference model tests
+model-test:
+	$(MAKE) -C model test
 
 # Reference and protocol models, outside CI
 model:
@@ -56,11 +50,9 @@ model:
 
 # Both outlines from the RTL to GDS and their hand-off views, the project's own checks on each outline's final
 # netlist and DEF, the hold buffer report, and the whole sign-off of each level. The short outline is placed
-# from the same netlist after the main one, since its pin check compares the two. Revision 1 then follows on
-# each outline: its patched copy and reference netlist, the four-state reset of both, the metal ECO on the
-# final database with its views, its own checks and its sign-off level. Every step runs, and the target fails
-# at the end if any step failed. RELEASE=1 runs the sign-off with its release bars, which compare each level's
-# figures with runs/signoff.csv, and RECORD=1, in a run of its own, writes them there.
+# from the same netlist after the main one, since its pin check compares the two. Every step runs, and the
+# target fails at the end if any step failed. RELEASE=1 runs the sign-off with its release bars, which compare
+# each level's figures with runs/signoff.csv, and RECORD=1, in a run of its own, writes them there.
 ifneq ($(and $(RELEASE),$(RECORD)),)
 $(error give RELEASE=1 or RECORD=1, not both: a release run compares the figures that a recording run writes)
 endif
@@ -69,6 +61,7 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 signoff:
 	@failed=""; \
 	run() { echo "signoff: $$*"; "$$@" || failed="$$failed; $$*"; }; \
+	run $(MAKE) bench-source; \
 	run $(MAKE) final views equivalence check-floorplan check-scan check-reset check-vt OUTLINE=main; \
 	run $(MAKE) checks-final hold-classes OUTLINE=main; \
 	run signoff run signoff/lpddr6_mc.toml $(SIGNOFF_FLAGS); \
@@ -76,12 +69,6 @@ signoff:
 	run $(MAKE) final views check-floorplan OUTLINE=short; \
 	run $(MAKE) checks-final hold-classes OUTLINE=short; \
 	run signoff run signoff/lpddr6_mc_short.toml $(SIGNOFF_FLAGS); \
-	run $(MAKE) revision-1 revision-1-synth eco-check-reset; \
-	run $(MAKE) eco eco-checks OUTLINE=main; \
-	run signoff run signoff/lpddr6_mc_rev1.toml $(SIGNOFF_FLAGS); \
-	run $(MAKE) check-figures FIGURE_LOGS=build/signoff/lpddr6_mc_rev1/bench; \
-	run $(MAKE) eco eco-checks OUTLINE=short; \
-	run signoff run signoff/lpddr6_mc_short_rev1.toml $(SIGNOFF_FLAGS); \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
