@@ -887,12 +887,13 @@ that one write added, and sign-off's power check read both runs' activity:
      - 89.32
      - +0.02%
 
-With the bit set, each subchannel refreshes as soon as one REFA is owed
-instead of letting four pile up and then taking them back to back, so the
-workload's streams lose less time at once. A request then waits behind at
-most one refresh sequence, where with the bit clear it can wait behind four
-back to back. The workload is one sequence of streams, so other traffic can
-gain or lose differently.
+With the bit set, each subchannel refreshes as soon as one REFA is owed.
+With the bit clear and requests waiting, it forces one REFA each time four are
+owed and takes no more until four are owed again, so under traffic it keeps
+three REFAs owed and refreshes one sequence at a time, as with the bit set.
+The workload is one sequence of streams, so other traffic can gain or lose
+differently.
+
 Spare cells
 ===========
 

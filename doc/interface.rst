@@ -885,9 +885,10 @@ described above, exactly as revision 0 does.
 The bounds below use tPRE, the longest wait for PREA after the last other
 command to the subchannel::
 
-    tPRE = max(tRAS, WL + 2 + tWR, tMD, tRTP, 8)
+    tPRE = max(tRAS, WL + 2 + tWR, tMD, tRTP, tRP, 8)
 
-which is 38 cycles with the defaults. Provided that::
+which is 38 cycles with the defaults. The PREA waits for every closed bank as
+a command to that bank would, so a PRE holds it off for tRP. Provided that::
 
     tREFI >= tRFC + tPRE + tRP + 8
 

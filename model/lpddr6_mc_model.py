@@ -364,7 +364,7 @@ OWED_MASK = 0xF
 
 
 def precharge_wait(timing):
-    return max(timing.tRAS, timing.WL + 2 + timing.tWR, timing.tMD, timing.tRTP, 8)
+    return max(timing.tRAS, timing.WL + 2 + timing.tWR, timing.tMD, timing.tRTP, timing.tRP, 8)
 
 
 def refresh_wait_bound(timing):

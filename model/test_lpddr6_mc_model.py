@@ -420,8 +420,9 @@ def test_refresh_bounds_at_defaults():
     ({"WL": 16, "tWR": 40}, 58),
     ({"tRAS": 50}, 50),
     ({"tMD": 60}, 60),
-    ({"tRAS": 1, "WL": 4, "tWR": 1, "tMD": 1, "tRTP": 70}, 70),
-    ({"tRAS": 1, "WL": 4, "tWR": 1, "tMD": 1, "tRTP": 1}, 8),
+    ({"tRAS": 1, "WL": 4, "tWR": 1, "tMD": 1, "tRTP": 70, "tRP": 1}, 70),
+    ({"tRP": 89}, 89),
+    ({"tRAS": 1, "WL": 4, "tWR": 1, "tMD": 1, "tRTP": 1, "tRP": 1}, 8),
 ])
 def test_precharge_wait_takes_the_slowest_rule(changes, expected):
     assert precharge_wait(replace(DEFAULT_TIMING, **changes)) == expected
