@@ -413,16 +413,18 @@ Channel rules
 * R beats are returned in the order in which the reads were accepted, and B
   responses in the order in which the AWs were accepted, whatever their IDs.
   Every R beat of a request carries ``axi_rid`` equal to its ``axi_arid``.
-* W beats are accepted only for a write whose AW has been accepted. A W beat
-  offered before its AW waits with ``axi_wready`` low.
+* W beats are accepted only for a write whose AW has been accepted, from the
+  cycle after its AW handshake. A W beat offered before its AW waits with
+  ``axi_wready`` low.
 * Each good AW is given a write queue entry, in AW order, before its W beats
   are accepted. The W beats of a write that has no entry yet wait with
   ``axi_wready`` low. The first W beat of a lone write is accepted 3 cycles
   after its AW handshake at the earliest.
 * ``axi_bvalid`` rises 4 cycles after the handshake of the write's last W
   beat, for good and error writes alike, unless older responses are still
-  waiting. B is therefore sent before the write reaches the DRAM. At most one
-  B is sent every two cycles.
+  waiting. If they are, it rises 2 cycles after the previous B handshake, so
+  it always rises in the later of the two cycles. B is therefore sent before the write reaches
+  the DRAM. At most one B is sent every two cycles.
 * IDs are not limited. The block holds back with its ready outputs at the
   limits below.
 
@@ -434,7 +436,7 @@ Channel rules
      - At most
      - From and to
    * - reads
-     - 24
+     - ``QUEUE_LINES`` (24)
      - AR handshake to the handshake of the last R beat
    * - writes
      - 8
@@ -443,7 +445,7 @@ Channel rules
      - 4
      - AW handshake to the handshake of the last W beat
    * - good writes in the write queue
-     - 24
+     - ``QUEUE_LINES`` (24)
      - from the entry given after the AW handshake until both bursts have
        been sent on the DFI
 
@@ -542,7 +544,8 @@ The block behaves as if every 32-byte burst held its data and its mark.
   nothing.
 * An aperture write ORs its strobed bytes into the marks. A 1 sets a mark and
   a 0 changes nothing, so an aperture write can never clear a mark. Each beat
-  goes to the metadata burst of its own bank.
+  goes to the metadata burst of its own bank, and every beat of an aperture
+  write sends its MWR, also a beat with no strobe set.
 * An aperture read returns the current marks of its two metadata bursts.
 * The two bursts of a line are independent. A line may have one burst marked.
 
@@ -623,7 +626,10 @@ because they set which commands you can see on the DFI.
   of the pair has issued both of its own. Every younger request of the pair
   waits for it in the same way. The rule is per bank pair, not per tag.
 * The burst of a line's first beat goes first, together with the PRE, MRW,
-  MRL and ACT that it needs.
+  MRL and ACT that it needs. Every PRE, MRW, MRL or ACT that a request issues
+  for its second burst comes after the RD or WR of its first burst (after the
+  MWR or aperture read of an aperture request). Commands of other requests to
+  the second burst's bank are not ordered by this rule.
 * Requests of different line keys and bank pairs pass each other freely. The
   scheduler prefers row hits and then the oldest request.
 
@@ -700,18 +706,19 @@ leave the registers unchanged.
 
 RD, WR, MRL and MWR are data commands. Subchannel 0 issues them only in even
 cycles and subchannel 1 only in odd cycles. Other commands may go out in any
-cycle. No command is issued while ``dfi_init_complete`` is 0.
+cycle. PREA is issued only in the start-up sequence and in refresh. No command
+is issued while ``dfi_init_complete`` is 0.
 
 An aperture read is served from the controller's copy of the metadata
 registers and sends nothing to the DRAM. It takes a command cycle of its
 subchannel, in which NOP is driven with all fields 0, and it waits for its
 bank's tRP and tMD as a command to the bank would.
 
-A bank has at most one metadata load in flight. After an MRL to a bank, no
-ACT, MRW, MRL, MWR or aperture read of that bank is issued until both read
-beats of the MRL have been received. After an MWR, the same holds until both of its
-write beats have been sent. An aperture request therefore always sees the
-register image of its own tag.
+A bank has at most one metadata load in flight. After an MRL to a bank, an
+ACT, MRW, MRL, MWR or aperture read of that bank is issued only from the cycle
+after the MRL's second read beat. After an MWR, the same holds from the cycle
+after its second write beat. An aperture request therefore always sees
+the register image of its own tag.
 
 Data timing
 -----------
