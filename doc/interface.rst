@@ -863,8 +863,9 @@ and WR only to an open bank, and REFA only when every bank is precharged.
 Refresh
 -------
 
-While CTRL.REFRESH_EN is 1, a subchannel owes at most eight REFAs. If the
-start-up sequence ends in cycle s, then in every later cycle t at least
+While CTRL.REFRESH_EN is 1 and tREFI is at least tRFC + tPRE + tRP + 8 (see
+`Eager refresh`_), a subchannel owes at most eight REFAs. If the subchannel's
+own last start-up MRW is in cycle s, then in every later cycle t at least
 floor((t - s) / tREFI) - 8 REFAs have been issued to the subchannel since s.
 While REFRESH_EN is 0, no REFA is issued and none is owed. The count starts
 again, with s set to that cycle, when REFRESH_EN changes from 0 to 1 and when
@@ -872,8 +873,12 @@ a register write changes the value of tREFI. A write of the same value keeps
 the running count, and REFAs owed at a change of tREFI stay owed.
 
 The block keeps well inside this bound. A subchannel gets a REFA as soon as
-one is owed and it has no request waiting. Under traffic the REFA is put off
-until four are owed, and then forced. A refresh goes out as PREA, then REFA
+one is owed and it has no request waiting. A REFA that falls due while the
+subchannel has no request waiting and no refresh sequence running goes out at
+most tPRE + tRP + 8 cycles after it falls due. A request waits from 4 cycles
+after its acceptance until both its bursts have been issued, and an error
+request never waits. Under traffic the REFA is put off, and a REFA is forced
+each time four are owed. A refresh goes out as PREA, then REFA
 once every bank allows it. From the cycle in which the block decides to
 refresh until tRFC after the REFA, no other command goes to the subchannel.
 This is the refresh sequence. Once the decision is taken, the sequence runs to

@@ -373,8 +373,8 @@ These rules shape the command stream:
 * ACT and aperture reads take the cycle between the subchannel's data slots
   and follow the shadow port rules above.
 * A refresh is issued as soon as one is owed and the subchannel has no
-  request waiting. Under traffic it is put off until four are owed, and then
-  forced. A refresh runs PREA, REFA and a wait of tRFC, during which the
+  request waiting. Under traffic it is put off, and one is forced each time
+  four are owed. A refresh runs PREA, REFA and a wait of tRFC, during which the
   subchannel issues nothing else. The interval count restarts when the value
   of tREFI changes.
 
