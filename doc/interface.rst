@@ -917,12 +917,12 @@ cycles of every tREFI, 9% with the defaults. With a shorter tREFI the
 subchannel can refresh back to back and its requests wait without bound, so
 set the bit only with a tREFI that meets the condition.
 
-A write of CTRL takes effect in the cycle after the access reaches the ``clk``
-domain, which is before ``reg_ack`` rises, and each later refresh decision
-uses the new value. If the bit is set while REFAs are owed, the owed REFAs,
-and any that fall due meanwhile, go out one after another, each at most tRFC +
-tPRE + tRP + 8 cycles after the write or after the previous REFA, whichever is
-later, until none is owed. A write never cuts a refresh sequence that has
+A write of CTRL takes effect in the cycle given in `Handshake`_, which is
+before ``reg_ack`` rises, and each later refresh decision uses the new value.
+If the bit is set while REFAs are owed, the owed REFAs, and any that fall due
+meanwhile, go out one after another, each at most tRFC + tPRE + tRP + 8 cycles
+after the write takes effect or after the previous REFA, whichever is later,
+until none is owed. A write never cuts a refresh sequence that has
 started. Clearing the bit during a sequence lets the sequence end normally,
 and setting it during a sequence lets the next owed REFA start after the
 sequence ends. While REFRESH_EN is 0 the bit changes nothing, because no REFA
@@ -942,16 +942,15 @@ Revision 1 settles what a write of REFRESH_EN does to a refresh sequence that
 has already been decided. Once a write that clears REFRESH_EN has completed
 (``reg_ack`` has risen), no REFA goes out to either subchannel until
 REFRESH_EN is set again and a REFA falls due. A sequence whose REFA has not
-gone out by the cycle in which the clear takes effect still issues its PREA,
-leaves the REFA out, and keeps the subchannel until tRFC after the cycle in
-which the REFA would have gone out. The REFRESHES counter does not count the REFA that was
+gone out by the cycle after the one in which the clear takes effect still
+issues its PREA, leaves the REFA out, and keeps the subchannel until tRFC
+after the cycle in which the REFA would have gone out. The REFRESHES counter does not count the REFA that was
 left out.
 
 When a write sets REFRESH_EN again, the count starts from zero with s set to
-the cycle in which the write takes effect, which lies between the rise of
-``reg_req`` and the end of the access. The next REFA falls due a whole tREFI
-later, at s + tREFI, and none goes out before it, even when the write lands
-inside a sequence that was decided before the clear. The subchannel therefore
+the cycle in which the write takes effect (see `Handshake`_). The next REFA
+falls due a whole tREFI later, at s + tREFI, and none goes out before it,
+even when the write lands inside a sequence that was decided before the clear. The subchannel therefore
 never gets a REFA ahead of the schedule above: at most floor((t - s) / tREFI)
 REFAs go out between s and cycle t.
 
@@ -976,7 +975,9 @@ reset returns all registers to their defaults, the start-up sequence always runs
 with the defaults, so they must be safe for the DRAM that you attach. Change a
 timing register only while the controller is idle, that is with STATUS bits 1,
 2 and 3 set and no AXI request outstanding. A new value applies to commands
-issued after the register write.
+issued after the cycle in which the write takes effect. A rule from a command
+issued before then to one issued after may be governed by the old value or by
+the new one.
 
 Limits
 ------
@@ -990,8 +991,8 @@ Limits
    * - WL
      - 4 to 16. Other values are not supported.
    * - bank rules (tRCD, tRP, tRAS, tWR, tRTP, tMD)
-     - Commands to one bank are at least 3 cycles apart whatever the
-       registers hold.
+     - Each of these rules is at least 3 cycles, whatever the registers
+       hold.
    * - ACT to RD or WR
      - at least 5 cycles whatever tRCD is, because the block first loads the
        row's marks
@@ -999,8 +1000,8 @@ Limits
      - at least 8 cycles whatever tRTP is, so that waiting row hits go first
    * - RL
      - at least 2. At most 8 RD and MRL are in flight per subchannel, counted
-       from the command to its beat 1, so an RL above about 13 lowers the
-       read rate.
+       from the command to its beat 1, both cycles included, so an RL above
+       about 13 lowers the read rate.
    * - rules across a controller reset
      - covered up to 255 cycles, because every timer starts at 255 after the
        reset. A tRFC above 255 that was programmed before the reset is not
@@ -1026,6 +1027,13 @@ The register port uses a four-phase handshake on ``reg_clk``.
 Outside resets, ``reg_ack`` rises within 8 cycles of ``reg_clk`` after
 ``reg_req`` is first sampled 1, and falls within 8 cycles after ``reg_req`` is
 first sampled 0.
+
+Let e be the cycle of ``clk`` in which the second rising edge of ``reg_clk``
+that samples ``reg_req`` 1 falls. The access takes place in the ``clk`` domain
+in cycle e + 2 or e + 3, because the request passes a two-flop synchronizer
+and the phase between the two clocks decides which of the two it is. A read
+returns the values of that cycle, and a write takes effect in the cycle after
+it, e + 3 or e + 4.
 
 Registers are 32 bits wide at multiples of 4. An unmapped address reads 0,
 ignores writes and is acknowledged normally. A write to a read-only register
@@ -1060,7 +1068,11 @@ Register map
      - RO
      -
      - bit 0 ``dfi_init_complete``, bit 1 read queue empty, bit 2 write queue
-       empty, bit 3 start-up sequence done. Other bits read 0.
+       empty, bit 3 start-up sequence done. Other bits read 0. Bit 1 is 0
+       while a read is held, from 4 cycles after its AR handshake through the
+       cycle of its last R handshake, error reads included. Bit 2 is 0 while a
+       good write holds its write queue entry, as in the limits table of
+       `Channel rules`_.
    * - 0x0C
      - REVISION
      - RO
@@ -1154,7 +1166,10 @@ no traffic.
 A counter takes in an event one cycle after the cycle of the event, and a read
 returns the exact count of one cycle, that of the access in the ``clk``
 domain. Events of the few ``clk`` cycles before ``reg_ack`` rises may
-therefore be missing from the value read.
+therefore be missing from the value read. The cycle of a command is the one in
+which it is on ``dfiN_cmd``, that of a zero burst the one after its second
+read beat, and that of an error request the one after its AR or AW handshake.
+REFRESHES alone takes in its event in the cycle of the REFA itself.
 
 
 Resets
