@@ -423,8 +423,8 @@ Channel rules
 * ``axi_bvalid`` rises 4 cycles after the handshake of the write's last W
   beat, for good and error writes alike, unless older responses are still
   waiting. If they are, it rises 2 cycles after the previous B handshake, so
-  it always rises in the later of the two cycles. B is therefore sent before the write reaches
-  the DRAM. At most one B is sent every two cycles.
+  it always rises in the later of the two cycles. B is therefore sent before
+  the write reaches the DRAM. At most one B is sent every two cycles.
 * IDs are not limited. The block holds back with its ready outputs at the
   limits below.
 
@@ -944,15 +944,15 @@ has already been decided. Once a write that clears REFRESH_EN has completed
 REFRESH_EN is set again and a REFA falls due. A sequence whose REFA has not
 gone out by the cycle after the one in which the clear takes effect still
 issues its PREA, leaves the REFA out, and keeps the subchannel until tRFC
-after the cycle in which the REFA would have gone out. The REFRESHES counter does not count the REFA that was
-left out.
+after the cycle in which the REFA would have gone out. The REFRESHES
+counter does not count the REFA that was left out.
 
 When a write sets REFRESH_EN again, the count starts from zero with s set to
 the cycle in which the write takes effect (see `Handshake`_). The next REFA
 falls due a whole tREFI later, at s + tREFI, and none goes out before it,
-even when the write lands inside a sequence that was decided before the clear. The subchannel therefore
-never gets a REFA ahead of the schedule above: at most floor((t - s) / tREFI)
-REFAs go out between s and cycle t.
+even when the write lands inside a sequence that was decided before the clear.
+The subchannel therefore never gets a REFA ahead of the schedule above: at
+most floor((t - s) / tREFI) REFAs go out between s and cycle t.
 
 Revision 0 has two faults in this case (design review F20). If a clear and a
 set both take effect between a sequence's decision and its REFA, the REFA
