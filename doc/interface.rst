@@ -413,16 +413,18 @@ Channel rules
 * R beats are returned in the order in which the reads were accepted, and B
   responses in the order in which the AWs were accepted, whatever their IDs.
   Every R beat of a request carries ``axi_rid`` equal to its ``axi_arid``.
-* W beats are accepted only for a write whose AW has been accepted. A W beat
-  offered before its AW waits with ``axi_wready`` low.
+* W beats are accepted only for a write whose AW has been accepted, from the
+  cycle after its AW handshake. A W beat offered before its AW waits with
+  ``axi_wready`` low.
 * Each good AW is given a write queue entry, in AW order, before its W beats
   are accepted. The W beats of a write that has no entry yet wait with
   ``axi_wready`` low. The first W beat of a lone write is accepted 3 cycles
   after its AW handshake at the earliest.
 * ``axi_bvalid`` rises 4 cycles after the handshake of the write's last W
   beat, for good and error writes alike, unless older responses are still
-  waiting. B is therefore sent before the write reaches the DRAM. At most one
-  B is sent every two cycles.
+  waiting. If they are, it rises 2 cycles after the previous B handshake, so
+  it always rises in the later of the two cycles. B is therefore sent before
+  the write reaches the DRAM. At most one B is sent every two cycles.
 * IDs are not limited. The block holds back with its ready outputs at the
   limits below.
 
@@ -434,7 +436,7 @@ Channel rules
      - At most
      - From and to
    * - reads
-     - 24
+     - ``QUEUE_LINES`` (24)
      - AR handshake to the handshake of the last R beat
    * - writes
      - 8
@@ -443,7 +445,7 @@ Channel rules
      - 4
      - AW handshake to the handshake of the last W beat
    * - good writes in the write queue
-     - 24
+     - ``QUEUE_LINES`` (24)
      - from the entry given after the AW handshake until both bursts have
        been sent on the DFI
 
@@ -542,7 +544,8 @@ The block behaves as if every 32-byte burst held its data and its mark.
   nothing.
 * An aperture write ORs its strobed bytes into the marks. A 1 sets a mark and
   a 0 changes nothing, so an aperture write can never clear a mark. Each beat
-  goes to the metadata burst of its own bank.
+  goes to the metadata burst of its own bank, and every beat of an aperture
+  write sends its MWR, also a beat with no strobe set.
 * An aperture read returns the current marks of its two metadata bursts.
 * The two bursts of a line are independent. A line may have one burst marked.
 
@@ -623,7 +626,10 @@ because they set which commands you can see on the DFI.
   of the pair has issued both of its own. Every younger request of the pair
   waits for it in the same way. The rule is per bank pair, not per tag.
 * The burst of a line's first beat goes first, together with the PRE, MRW,
-  MRL and ACT that it needs.
+  MRL and ACT that it needs. Every PRE, MRW, MRL or ACT that a request issues
+  for its second burst comes after the RD or WR of its first burst (after the
+  MWR or aperture read of an aperture request). Commands of other requests to
+  the second burst's bank are not ordered by this rule.
 * Requests of different line keys and bank pairs pass each other freely. The
   scheduler prefers row hits and then the oldest request.
 
@@ -700,18 +706,19 @@ leave the registers unchanged.
 
 RD, WR, MRL and MWR are data commands. Subchannel 0 issues them only in even
 cycles and subchannel 1 only in odd cycles. Other commands may go out in any
-cycle. No command is issued while ``dfi_init_complete`` is 0.
+cycle. PREA is issued only in the start-up sequence and in refresh. No command
+is issued while ``dfi_init_complete`` is 0.
 
 An aperture read is served from the controller's copy of the metadata
 registers and sends nothing to the DRAM. It takes a command cycle of its
 subchannel, in which NOP is driven with all fields 0, and it waits for its
 bank's tRP and tMD as a command to the bank would.
 
-A bank has at most one metadata load in flight. After an MRL to a bank, no
-ACT, MRW, MRL, MWR or aperture read of that bank is issued until both read
-beats of the MRL have been received. After an MWR, the same holds until both of its
-write beats have been sent. An aperture request therefore always sees the
-register image of its own tag.
+A bank has at most one metadata load in flight. After an MRL to a bank, an
+ACT, MRW, MRL, MWR or aperture read of that bank is issued only from the cycle
+after the MRL's second read beat. After an MWR, the same holds from the cycle
+after its second write beat. An aperture request therefore always sees
+the register image of its own tag.
 
 Data timing
 -----------
@@ -856,8 +863,9 @@ and WR only to an open bank, and REFA only when every bank is precharged.
 Refresh
 -------
 
-While CTRL.REFRESH_EN is 1, a subchannel owes at most eight REFAs. If the
-start-up sequence ends in cycle s, then in every later cycle t at least
+While CTRL.REFRESH_EN is 1 and tREFI is at least tRFC + tPRE + tRP + 8 (see
+`Eager refresh`_), a subchannel owes at most eight REFAs. If the subchannel's
+own last start-up MRW is in cycle s, then in every later cycle t at least
 floor((t - s) / tREFI) - 8 REFAs have been issued to the subchannel since s.
 While REFRESH_EN is 0, no REFA is issued and none is owed. The count starts
 again, with s set to that cycle, when REFRESH_EN changes from 0 to 1 and when
@@ -865,8 +873,12 @@ a register write changes the value of tREFI. A write of the same value keeps
 the running count, and REFAs owed at a change of tREFI stay owed.
 
 The block keeps well inside this bound. A subchannel gets a REFA as soon as
-one is owed and it has no request waiting. Under traffic the REFA is put off
-until four are owed, and then forced. A refresh goes out as PREA, then REFA
+one is owed and it has no request waiting. A REFA that falls due while the
+subchannel has no request waiting and no refresh sequence running goes out at
+most tPRE + tRP + 8 cycles after it falls due. A request waits from 4 cycles
+after its acceptance until both its bursts have been issued, and an error
+request never waits. Under traffic the REFA is put off, and a REFA is forced
+each time four are owed. A refresh goes out as PREA, then REFA
 once every bank allows it. From the cycle in which the block decides to
 refresh until tRFC after the REFA, no other command goes to the subchannel.
 This is the refresh sequence. Once the decision is taken, the sequence runs to
@@ -885,9 +897,10 @@ described above, exactly as revision 0 does.
 The bounds below use tPRE, the longest wait for PREA after the last other
 command to the subchannel::
 
-    tPRE = max(tRAS, WL + 2 + tWR, tMD, tRTP, 8)
+    tPRE = max(tRAS, WL + 2 + tWR, tMD, tRTP, tRP, 8)
 
-which is 38 cycles with the defaults. Provided that::
+which is 38 cycles with the defaults. The PREA waits for every closed bank as
+a command to that bank would, so a PRE holds it off for tRP. Provided that::
 
     tREFI >= tRFC + tPRE + tRP + 8
 
@@ -904,12 +917,12 @@ cycles of every tREFI, 9% with the defaults. With a shorter tREFI the
 subchannel can refresh back to back and its requests wait without bound, so
 set the bit only with a tREFI that meets the condition.
 
-A write of CTRL takes effect in the cycle after the access reaches the ``clk``
-domain, which is before ``reg_ack`` rises, and each later refresh decision
-uses the new value. If the bit is set while REFAs are owed, the owed REFAs,
-and any that fall due meanwhile, go out one after another, each at most tRFC +
-tPRE + tRP + 8 cycles after the write or after the previous REFA, whichever is
-later, until none is owed. A write never cuts a refresh sequence that has
+A write of CTRL takes effect in the cycle given in `Handshake`_, which is
+before ``reg_ack`` rises, and each later refresh decision uses the new value.
+If the bit is set while REFAs are owed, the owed REFAs, and any that fall due
+meanwhile, go out one after another, each at most tRFC + tPRE + tRP + 8 cycles
+after the write takes effect or after the previous REFA, whichever is later,
+until none is owed. A write never cuts a refresh sequence that has
 started. Clearing the bit during a sequence lets the sequence end normally,
 and setting it during a sequence lets the next owed REFA start after the
 sequence ends. While REFRESH_EN is 0 the bit changes nothing, because no REFA
@@ -929,18 +942,17 @@ Revision 1 settles what a write of REFRESH_EN does to a refresh sequence that
 has already been decided. Once a write that clears REFRESH_EN has completed
 (``reg_ack`` has risen), no REFA goes out to either subchannel until
 REFRESH_EN is set again and a REFA falls due. A sequence whose REFA has not
-gone out by the cycle in which the clear takes effect still issues its PREA,
-leaves the REFA out, and keeps the subchannel until tRFC after the cycle in
-which the REFA would have gone out. The REFRESHES counter does not count the REFA that was
-left out.
+gone out by the cycle after the one in which the clear takes effect still
+issues its PREA, leaves the REFA out, and keeps the subchannel until tRFC
+after the cycle in which the REFA would have gone out. The REFRESHES
+counter does not count the REFA that was left out.
 
 When a write sets REFRESH_EN again, the count starts from zero with s set to
-the cycle in which the write takes effect, which lies between the rise of
-``reg_req`` and the end of the access. The next REFA falls due a whole tREFI
-later, at s + tREFI, and none goes out before it, even when the write lands
-inside a sequence that was decided before the clear. The subchannel therefore
-never gets a REFA ahead of the schedule above: at most floor((t - s) / tREFI)
-REFAs go out between s and cycle t.
+the cycle in which the write takes effect (see `Handshake`_). The next REFA
+falls due a whole tREFI later, at s + tREFI, and none goes out before it,
+even when the write lands inside a sequence that was decided before the clear.
+The subchannel therefore never gets a REFA ahead of the schedule above: at
+most floor((t - s) / tREFI) REFAs go out between s and cycle t.
 
 Revision 0 has two faults in this case (design review F20). If a clear and a
 set both take effect between a sequence's decision and its REFA, the REFA
@@ -963,7 +975,9 @@ reset returns all registers to their defaults, the start-up sequence always runs
 with the defaults, so they must be safe for the DRAM that you attach. Change a
 timing register only while the controller is idle, that is with STATUS bits 1,
 2 and 3 set and no AXI request outstanding. A new value applies to commands
-issued after the register write.
+issued after the cycle in which the write takes effect. A rule from a command
+issued before then to one issued after may be governed by the old value or by
+the new one.
 
 Limits
 ------
@@ -977,8 +991,8 @@ Limits
    * - WL
      - 4 to 16. Other values are not supported.
    * - bank rules (tRCD, tRP, tRAS, tWR, tRTP, tMD)
-     - Commands to one bank are at least 3 cycles apart whatever the
-       registers hold.
+     - Each of these rules is at least 3 cycles, whatever the registers
+       hold.
    * - ACT to RD or WR
      - at least 5 cycles whatever tRCD is, because the block first loads the
        row's marks
@@ -986,8 +1000,8 @@ Limits
      - at least 8 cycles whatever tRTP is, so that waiting row hits go first
    * - RL
      - at least 2. At most 8 RD and MRL are in flight per subchannel, counted
-       from the command to its beat 1, so an RL above about 13 lowers the
-       read rate.
+       from the command to its beat 1, both cycles included, so an RL above
+       about 13 lowers the read rate.
    * - rules across a controller reset
      - covered up to 255 cycles, because every timer starts at 255 after the
        reset. A tRFC above 255 that was programmed before the reset is not
@@ -1013,6 +1027,13 @@ The register port uses a four-phase handshake on ``reg_clk``.
 Outside resets, ``reg_ack`` rises within 8 cycles of ``reg_clk`` after
 ``reg_req`` is first sampled 1, and falls within 8 cycles after ``reg_req`` is
 first sampled 0.
+
+Let e be the cycle of ``clk`` in which the second rising edge of ``reg_clk``
+that samples ``reg_req`` 1 falls. The access takes place in the ``clk`` domain
+in cycle e + 2 or e + 3, because the request passes a two-flop synchronizer
+and the phase between the two clocks decides which of the two it is. A read
+returns the values of that cycle, and a write takes effect in the cycle after
+it, e + 3 or e + 4.
 
 Registers are 32 bits wide at multiples of 4. An unmapped address reads 0,
 ignores writes and is acknowledged normally. A write to a read-only register
@@ -1047,7 +1068,11 @@ Register map
      - RO
      -
      - bit 0 ``dfi_init_complete``, bit 1 read queue empty, bit 2 write queue
-       empty, bit 3 start-up sequence done. Other bits read 0.
+       empty, bit 3 start-up sequence done. Other bits read 0. Bit 1 is 0
+       while a read is held, from 4 cycles after its AR handshake through the
+       cycle of its last R handshake, error reads included. Bit 2 is 0 while a
+       good write holds its write queue entry, as in the limits table of
+       `Channel rules`_.
    * - 0x0C
      - REVISION
      - RO
@@ -1141,7 +1166,10 @@ no traffic.
 A counter takes in an event one cycle after the cycle of the event, and a read
 returns the exact count of one cycle, that of the access in the ``clk``
 domain. Events of the few ``clk`` cycles before ``reg_ack`` rises may
-therefore be missing from the value read.
+therefore be missing from the value read. The cycle of a command is the one in
+which it is on ``dfiN_cmd``, that of a zero burst the one after its second
+read beat, and that of an error request the one after its AR or AW handshake.
+REFRESHES alone takes in its event in the cycle of the REFA itself.
 
 
 Resets
