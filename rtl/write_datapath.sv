@@ -64,18 +64,41 @@ module write_datapath
   // The tap holds its value through a controller reset. The reset returns WL to its default, and the data
   // phases of commands issued before it must still go out at the old WL.
   logic [DELAY_STAGES-1:0] tap;
+  logic                    odd_latency;
 
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int stage = 0; stage < DELAY_STAGES; stage++) begin
         tap[stage] <= {1'b0, timing.write_latency} == 9'(stage + 4);
       end
+      odd_latency <= timing.write_latency[0];
     end
   end
+
+  // Hold the payload a cycle for an odd WL
+  // Not reset, so that the data phases of commands issued before a controller reset keep their payload.
+  logic [1:0]      held_aperture;
+  logic [1:0]      held_marked;
+  logic [1:0][3:0] held_z;
+  logic [1:0]      fetched_aperture;
+  logic [1:0]      fetched_marked;
+  logic [1:0][3:0] fetched_z;
+
+  always_ff @(posedge clk) begin
+    held_aperture <= payload_aperture;
+    held_marked <= payload_marked;
+    held_z <= payload_z;
+  end
+
+  assign fetched_aperture = odd_latency ? held_aperture : payload_aperture;
+  assign fetched_marked = odd_latency ? held_marked : payload_marked;
+  assign fetched_z = odd_latency ? held_z : payload_z;
 
   // Delay each data phase
   // None of it is reset, so the data phases of commands issued before a controller reset still go out.
   phase_t [1:0] phase_tap;
+  phase_t [1:0] phase_early;
+  phase_t [1:0] phase_fetch;
   phase_t [1:0] phase_read_low;
   beat_t  [1:0] phase_read_high;
   beat_t  [1:0] phase_send_high;
@@ -106,15 +129,27 @@ module write_datapath
       end
     end
 
+    // Take the payload a cycle ahead of the tap for an odd WL
+    // For an odd WL the tap cycle is a command cycle of the same subchannel, in which the line's other burst can
+    // write the payload word, and a read of the word being written is undefined. The cycle before never is one.
+    always_comb begin
+      phase_early[side] = '0;
+      for (int stage = 0; stage < DELAY_STAGES - 1; stage++) begin
+        phase_early[side] = phase_early[side] | ({$bits(phase_t){tap[stage + 1]}} & delay[stage]);
+      end
+    end
+
+    assign phase_fetch[side] = odd_latency ? phase_early[side] : phase_tap[side];
+
     // Read the payload, then the low half, then the high half
     always_ff @(posedge clk) begin
       phase_read_low[side] <= phase_tap[side];
       phase_read_high[side].valid <= phase_read_low[side].valid;
       phase_read_high[side].entry <= phase_read_low[side].entry;
       phase_read_high[side].burst <= phase_read_low[side].burst;
-      phase_read_high[side].aperture <= payload_aperture[phase_read_low[side].burst];
-      phase_read_high[side].marked <= payload_marked[phase_read_low[side].burst];
-      phase_read_high[side].z <= payload_z[phase_read_low[side].burst];
+      phase_read_high[side].aperture <= fetched_aperture[phase_read_low[side].burst];
+      phase_read_high[side].marked <= fetched_marked[phase_read_low[side].burst];
+      phase_read_high[side].z <= fetched_z[phase_read_low[side].burst];
       phase_send_high[side] <= phase_read_high[side];
       strobe_high <= buffer_strobe[31:16];
     end
@@ -163,12 +198,12 @@ module write_datapath
     assign release_burst[side] = phase_send_high[side].burst;
   end
 
-  // Read the payload for the subchannel at its tap
-  logic tap_side;
+  // Read the payload for the subchannel at its fetch cycle
+  logic fetch_side;
 
-  assign tap_side = phase_tap[1].valid;
-  assign payload_read = phase_tap[0].valid | phase_tap[1].valid;
-  assign payload_address = phase_tap[tap_side].entry;
+  assign fetch_side = phase_fetch[1].valid;
+  assign payload_read = phase_fetch[0].valid | phase_fetch[1].valid;
+  assign payload_address = phase_fetch[fetch_side].entry;
 
   // Read the buffer, one subchannel per cycle
   logic       low_side;
