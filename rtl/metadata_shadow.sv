@@ -95,12 +95,10 @@ module metadata_shadow
   assign write_side = issue[1].command == CMD_MWR;
   assign write_issued = issue[0].command == CMD_MWR || write_side;
 
+  // Leave the MWR's read stages unreset, so that an MWR issued as a controller reset begins still reads its image
+  // for its data beats. The command register is reset, so both stages clear in the two cycles after it.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= write_issued;
-    end
+    write_valid <= write_issued;
   end
 
   clock_gate u_write_gate (
@@ -129,17 +127,17 @@ module metadata_shadow
   assign read_operation = write_valid ? write_operation : issued_operation;
 
   // Pipeline each read through access and delivery
+  // Delivery is reset, so the loads of ACTs and aperture reads cut by a controller reset are dropped.
   always_ff @(posedge clk) begin
     if (reset) begin
-      operation_read_valid <= 1'b0;
       operation_merge_valid <= 1'b0;
     end else begin
-      operation_read_valid <= read_valid & ~fill_valid;
       operation_merge_valid <= operation_read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    operation_read_valid <= read_valid & ~fill_valid;
     operation_read <= read_operation;
     operation_merge <= operation_read.delivery;
   end
