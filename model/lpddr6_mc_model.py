@@ -387,12 +387,17 @@ def eager_bounds(timing):
     return refresh_wait_bound(timing), 1
 
 
+# A tREFI of 0 counts as one cycle, as the block counts it
+def interval_cycles(interval):
+    return max(interval, 1)
+
+
 def refresh_due(start, number, interval):
-    return start + number * interval
+    return start + number * interval_cycles(interval)
 
 
 def owed_refreshes(cycle, start, interval, issued, carried=0):
-    return carried + (cycle - start) // interval - issued
+    return carried + (cycle - start) // interval_cycles(interval) - issued
 
 
 def refresh_decision(enabled, eager, owed, waiting):
@@ -443,7 +448,7 @@ class RefreshMonitor:
 
         # Add the REFA that falls due
         elapsed = cycle - self.start
-        self.fell_due = enabled and elapsed > 0 and elapsed % self.interval == 0
+        self.fell_due = enabled and elapsed > 0 and elapsed % interval_cycles(self.interval) == 0
         if self.fell_due:
             self.owed += 1
             if self.owed > 0:

@@ -482,6 +482,25 @@ def test_refresh_interval_write_restarts_count():
     assert refresh.monitor.owed == owed_refreshes(change + 1000, change, 1000, 0, carried=2) == 3
 
 
+def test_zero_refresh_interval_counts_every_cycle():
+    registers = RegisterFile(0)
+    registers.write(REG_TIMING3, timing3(0, 0))
+    refresh = SubchannelRefresh(registers, start=START)
+    for cycle in range(START, START + 6):
+        refresh.step(waiting=True)
+        assert refresh.monitor.owed == owed_refreshes(cycle, START, 0, 0) == cycle - START
+    assert list(refresh.monitor.dues) == [refresh_due(START, number, 0) for number in range(1, 6)]
+
+
+def test_zero_recovery_frees_the_subchannel_after_the_refa():
+    registers = RegisterFile(0)
+    registers.write(REG_TIMING3, timing3(0, TREFI))
+    refresh = SubchannelRefresh(registers, start=START)
+    refresh.run(START + TREFI + 200)
+    assert len(refresh.monitor.refreshes) == 1
+    assert refresh.free_from == refresh.refa_cycle
+
+
 def test_refresh_disable_drops_owed():
     registers = RegisterFile(1)
     refresh = SubchannelRefresh(registers, start=START)

@@ -65,6 +65,11 @@ module refresh_control
 
   assign interval_changed = interval != timing.t_refi;
 
+  // Count a zero field as one cycle, so that its load does not wrap
+  function automatic logic [15:0] less_one(input logic [15:0] value);
+    return value == 16'd0 ? 16'd0 : value - 16'd1;
+  endfunction
+
   for (genvar side = 0; side < 2; side++) begin : g_side
     state_t      state;
     logic        started;
@@ -131,7 +136,7 @@ module refresh_control
           end
           REFRESH: begin
             if (refresh_ready[side]) begin
-              until_recovered <= timing.t_rfc - 16'd1;
+              until_recovered <= less_one(timing.t_rfc);
               owed_down <= owed_any;
               state <= RECOVER;
             end
@@ -156,10 +161,10 @@ module refresh_control
     // Count refreshes owed
     always_ff @(posedge clk) begin
       if (reset || !refresh_enable || !started) begin
-        until_due <= timing.t_refi - 16'd1;
+        until_due <= less_one(timing.t_refi);
         owed <= '0;
       end else begin
-        until_due <= due || interval_changed ? timing.t_refi - 16'd1 : until_due - 16'd1;
+        until_due <= due || interval_changed ? less_one(timing.t_refi) : until_due - 16'd1;
         if (counted && !owed_down && owed != 4'd8) begin
           owed <= owed + 4'd1;
         end else if (owed_down && !counted) begin
