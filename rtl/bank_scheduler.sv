@@ -90,6 +90,8 @@ module bank_scheduler
   localparam logic [5:0] DRAIN_START = 6'(QUEUE_LINES / 2);
   localparam logic [5:0] DRAIN_STOP = 6'(QUEUE_LINES / 4);
   localparam logic [3:0] READS_IN_FLIGHT = 4'd8;
+  localparam logic [5:0] PASS_LIMIT = 6'd63;
+  localparam logic [9:0] FAVOUR_LIMIT = 10'd1023;
 
   // Time the banks
   logic [31:0] open;
@@ -314,29 +316,40 @@ module bank_scheduler
   // Allow steps for this cycle
   // ACT and aperture reads take the slot between a subchannel's data slots, which keeps the two
   // subchannels' shadow reads in different cycles.
+  // While a favoured direction waits out its turnaround, the other direction's data-slot commands are
+  // held back, since each of them would start the turnaround again. The other direction's ACTs are held
+  // back for the whole favour, so that they cannot reopen a bank that the favoured request has closed.
   logic [1:0] data_slot;
+  logic [1:0] favour_read;
+  logic [1:0] favour_write;
 
   for (genvar side = 0; side < 2; side++) begin : g_allow
     logic open_slot;
     logic read_credit;
+    logic mrl_allow;
+    logic hold_reads;
+    logic hold_writes;
 
     assign data_slot[side] = phase != 1'(side);
     assign open_slot = !block[side];
     assign read_credit = reads_in_flight[side] < READS_IN_FLIGHT;
+    assign mrl_allow = open_slot & data_slot[side] & read_ok[side] & read_credit & mrl_ok[side];
+    assign hold_reads = favour_write[side] & ~write_ok[side];
+    assign hold_writes = favour_read[side] & ~read_ok[side];
 
-    assign read_allow[side][STEP_DATA] = open_slot & data_slot[side] & read_ok[side] & read_credit;
+    assign read_allow[side][STEP_DATA] = open_slot & data_slot[side] & read_ok[side] & read_credit & ~hold_reads;
     assign read_allow[side][STEP_PRE] = open_slot;
-    assign read_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok;
-    assign read_allow[side][STEP_MRL] = open_slot & data_slot[side] & read_ok[side] & read_credit & mrl_ok[side];
+    assign read_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~favour_write[side];
+    assign read_allow[side][STEP_MRL] = mrl_allow & ~hold_reads;
     assign read_allow[side][STEP_MRW] = open_slot;
     assign read_allow[side][STEP_APER] = open_slot & ~data_slot[side] & image_ok;
 
-    assign write_allow[side][STEP_DATA] = open_slot & data_slot[side] & write_ok[side];
+    assign write_allow[side][STEP_DATA] = open_slot & data_slot[side] & write_ok[side] & ~hold_writes;
     assign write_allow[side][STEP_PRE] = read_allow[side][STEP_PRE];
-    assign write_allow[side][STEP_ACT] = read_allow[side][STEP_ACT];
-    assign write_allow[side][STEP_MRL] = read_allow[side][STEP_MRL];
+    assign write_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~favour_read[side];
+    assign write_allow[side][STEP_MRL] = mrl_allow;
     assign write_allow[side][STEP_MRW] = read_allow[side][STEP_MRW];
-    assign write_allow[side][STEP_APER] = open_slot & data_slot[side] & write_ok[side] & mwr_ok;
+    assign write_allow[side][STEP_APER] = open_slot & data_slot[side] & write_ok[side] & mwr_ok & ~hold_writes;
   end
 
   // Drain writes in batches
@@ -349,6 +362,66 @@ module bank_scheduler
       prefer_write <= 1'b1;
     end else if (write_count <= DRAIN_STOP) begin
       prefer_write <= 1'b0;
+    end
+  end
+
+  // Favour a direction that the pick keeps passing over
+  // Each subchannel counts the commands it gives one direction while the other has a request waiting and
+  // issues no data command. At the limit every offer of the waiting direction goes first until one of its
+  // data commands issues. A waiting request can depend on an older one of the other direction, so the
+  // favour also ends after 1,024 cycles.
+  logic [1:0] read_taken;
+  logic [1:0] write_taken;
+  logic [1:0] read_data_taken;
+  logic [1:0] write_data_taken;
+
+  for (genvar side = 0; side < 2; side++) begin : g_favour
+    logic [5:0] read_passed;
+    logic [5:0] write_passed;
+    logic [9:0] favoured_for;
+    logic       expired;
+    logic       favour_read_next;
+    logic       favour_write_next;
+
+    assign expired = favoured_for == FAVOUR_LIMIT;
+
+    always_comb begin
+      favour_read_next = favour_read[side];
+      favour_write_next = favour_write[side];
+      if (read_data_taken[side] || !read_pending[side] || expired) begin
+        favour_read_next = 1'b0;
+      end else if (!favour_write[side] && write_taken[side] && read_passed == PASS_LIMIT) begin
+        favour_read_next = 1'b1;
+      end
+      if (write_data_taken[side] || !write_pending[side] || expired) begin
+        favour_write_next = 1'b0;
+      end else if (!favour_read[side] && read_taken[side] && write_passed == PASS_LIMIT) begin
+        favour_write_next = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_passed <= '0;
+        write_passed <= '0;
+        favoured_for <= '0;
+        favour_read[side] <= 1'b0;
+        favour_write[side] <= 1'b0;
+      end else begin
+        favoured_for <= favour_read[side] || favour_write[side] ? favoured_for + 10'd1 : 10'd0;
+        if (read_data_taken[side] || !read_pending[side] || favour_read[side] || favour_write[side]) begin
+          read_passed <= '0;
+        end else if (write_taken[side]) begin
+          read_passed <= read_passed + 6'd1;
+        end
+        if (write_data_taken[side] || !write_pending[side] || favour_read[side] || favour_write[side]) begin
+          write_passed <= '0;
+        end else if (read_taken[side]) begin
+          write_passed <= write_passed + 6'd1;
+        end
+        favour_read[side] <= favour_read_next;
+        favour_write[side] <= favour_write_next;
+      end
     end
   end
 
@@ -387,13 +460,17 @@ module bank_scheduler
     assign read_prep = read_offer_valid[side] & ~read_offer_data[side];
     assign write_prep = write_offer_valid[side] & ~write_offer_data[side];
 
-    // Prefer hits, then the drain direction
+    // Prefer the favoured direction, then hits, then the drain direction
     always_comb begin
       take_write = 1'b0;
       take_read = 1'b0;
       if (refresh_request[side]) begin
         take_write = 1'b0;
         take_read = 1'b0;
+      end else if (favour_read[side] & read_offer_valid[side]) begin
+        take_read = 1'b1;
+      end else if (favour_write[side] & write_offer_valid[side]) begin
+        take_write = 1'b1;
       end else if (read_data | write_data) begin
         take_write = write_data & (~read_data | prefer_write);
         take_read = ~take_write;
@@ -405,6 +482,10 @@ module bank_scheduler
 
     assign read_grant[side] = take_read;
     assign write_grant[side] = take_write;
+    assign read_taken[side] = take_read;
+    assign write_taken[side] = take_write;
+    assign read_data_taken[side] = take_read & read_data;
+    assign write_data_taken[side] = take_write & write_data;
     assign offer = take_write ? write_offer_command[side] : take_read ? read_offer_command[side] : 32'd0;
     assign entry = take_write ? write_offer_entry[side] : read_offer_entry[side];
     assign command = refresh_request[side] ? refresh_command[side] : offer[31:28];
