@@ -400,8 +400,9 @@ def owed_refreshes(cycle, start, interval, issued, carried=0):
     return carried + (cycle - start) // interval_cycles(interval) - issued
 
 
-def refresh_decision(enabled, eager, owed, waiting):
-    if not enabled or owed < 1:
+# A refresh waits while a row opened for a request has not been used, and no ACT goes out meanwhile
+def refresh_decision(enabled, eager, owed, waiting, rows_unused=False):
+    if not enabled or owed < 1 or rows_unused:
         return False
     if eager:
         return True
@@ -419,6 +420,8 @@ class RefreshMonitor:
         self.owed = 0
         self.dues = deque()
         self.last_refa = None
+        self.held_until = None
+        self.put_off = False
         self.eager_since = None
         self.settled_since = None
         self.refreshes = []
@@ -488,12 +491,24 @@ class RefreshMonitor:
             self.violations.append(f"cycle {cycle}: REFA {-self.owed} ahead of the schedule")
 
         # Check the wait once settled, and the drain spacing before that
+        # A wait for unused rows puts its sequence off, and the sequences after it start no earlier than the
+        # end of the one before, so both bounds count from the latest of these.
+        held = self.held_until
+        self.held_until = None
+        start = due
+        if due is not None and held is not None:
+            start = max(due, held)
+        if due is not None and self.put_off and self.last_refa is not None:
+            start = max(start, self.last_refa + timing.tRFC)
+        self.put_off = start != due
         if self.eager and self.settled_since is not None:
-            if due is not None and cycle - due > refresh_wait_bound(timing):
+            if start is not None and cycle - start > refresh_wait_bound(timing):
                 self.violations.append(f"cycle {cycle}: REFA due in cycle {due} waited "
                                        f"{cycle - due} cycles")
         elif self.eager:
             since = self.eager_since
+            if held is not None:
+                since = max(since, held)
             if self.last_refa is not None:
                 since = max(since, self.last_refa)
             if cycle - since > refresh_span(timing):
@@ -518,10 +533,11 @@ class SubchannelRefresh:
         self.free_from = start
         self.owed = 0
         self.decisions = []
+        self.holds = []
         self.precharges = []
         self.left_out = []
 
-    def step(self, waiting=False):
+    def step(self, waiting=False, rows_unused=False):
         cycle = self.cycle
         timing = self.registers.timing
         enabled = self.registers.refresh_enabled
@@ -549,8 +565,13 @@ class SubchannelRefresh:
             self.owed = (self.owed - 1) & OWED_MASK
 
         # Decide, then fix the sequence with the timing of this cycle
-        if cycle >= self.free_from and refresh_decision(enabled, self.registers.refresh_eager,
-                                                        self.owed, waiting):
+        wanted = cycle >= self.free_from and refresh_decision(enabled, self.registers.refresh_eager,
+                                                              self.owed, waiting)
+        if wanted and rows_unused:
+            self.holds.append(cycle)
+        elif wanted:
+            if self.holds and self.holds[-1] == cycle - 1:
+                self.monitor.held_until = cycle
             wait = precharge_wait(timing) if self.prea_wait is None else self.prea_wait(cycle)
             if not 0 <= wait <= precharge_wait(timing):
                 raise ValueError(f"a PREA wait of {wait} cycles is over tPRE")
@@ -564,11 +585,12 @@ class SubchannelRefresh:
 
         self.cycle += 1
 
-    def run(self, until, waiting=False, writes=()):
+    def run(self, until, waiting=False, writes=(), rows_unused=False):
         pending = deque(sorted(writes))
         while self.cycle < until:
             while pending and pending[0][0] <= self.cycle:
                 _, address, value = pending.popleft()
                 self.registers.write(address, value)
-            self.step(waiting(self.cycle) if callable(waiting) else waiting)
+            self.step(waiting(self.cycle) if callable(waiting) else waiting,
+                      rows_unused(self.cycle) if callable(rows_unused) else rows_unused)
         return self.monitor

@@ -447,6 +447,7 @@ def test_short_refresh_interval_has_no_bound():
 ])
 def test_refresh_decision(enabled, eager, owed, waiting, decide):
     assert refresh_decision(enabled, eager, owed, waiting) == decide
+    assert not refresh_decision(enabled, eager, owed, waiting, rows_unused=True)
 
 
 # Owed count
@@ -524,6 +525,26 @@ def test_eager_refresh_meets_its_bounds(waiting):
     assert monitor.most_owed == 1
     assert max(monitor.waits()) == 62
     assert len(monitor.refreshes) == registers.read(REG_REFRESHES) == 19
+
+
+def test_refresh_waits_for_unused_rows():
+    rng = random.Random(11)
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    registers.write(REG_TIMING3, timing3(250, 312))
+    refresh = SubchannelRefresh(registers, start=START)
+
+    # Open a row for a request shortly before each due cycle and use it up to 40 cycles later
+    def rows_unused(cycle):
+        offset = (cycle - START) % 312
+        return offset >= 312 - 2 or offset < rng.randint(0, 40)
+
+    monitor = refresh.run(START + 40 * 312, waiting=True, rows_unused=rows_unused)
+    assert monitor.violations == []
+    assert refresh.holds
+    assert not set(refresh.decisions) & set(refresh.holds)
+    assert monitor.most_owed == 1
+    assert max(monitor.waits()) > refresh_wait_bound(registers.timing)
 
 
 def test_eager_refresh_with_random_traffic():

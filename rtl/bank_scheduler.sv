@@ -169,9 +169,14 @@ module bank_scheduler
 
   // Summarize bank readiness for the entries
   // The first vector answers for steps that use the open row or loaded tag (data, ACT, aperture), the second
-  // for steps that replace them (PRE, MRL, MRW).
-  assign bank_ready_a = next_ok & ((open & marks_valid) | (~open & ~load_pending));
-  assign bank_ready_b = ~held & ((open & pre_ok) | (~open & next_ok & ~load_pending));
+  // for steps that replace them (PRE, MRL, MRW). While a refresh waits for unused rows, only the data commands
+  // of those rows stay ready.
+  logic [1:0]  refresh_hold;
+  logic [31:0] hold_banks;
+
+  assign hold_banks = {{16{refresh_hold[1]}}, {16{refresh_hold[0]}}};
+  assign bank_ready_a = next_ok & ((open & marks_valid & (held | ~hold_banks)) | (~open & ~load_pending & ~hold_banks));
+  assign bank_ready_b = ~held & ~hold_banks & ((open & pre_ok) | (~open & next_ok & ~load_pending));
 
   // Run start-up and refresh
   // PREA counts as a command to every bank, so a closed bank must also be past tMD.
@@ -181,11 +186,14 @@ module bank_scheduler
   logic [1:0][3:0] refresh_bank;
   logic [1:0]      precharge_all_ok;
   logic [1:0]      refresh_ok;
+  logic [1:0]      rows_unused;
 
+  // Count an ACT in the DFI register as an unused row, since the tracker shows it a cycle later
   for (genvar side = 0; side < 2; side++) begin : g_all_banks
     assign precharge_all_ok[side] = &((open[16 * side +: 16] & pre_ok[16 * side +: 16])
                                      | (~open[16 * side +: 16] & next_ok[16 * side +: 16]));
     assign refresh_ok[side] = &(~open[16 * side +: 16] & next_ok[16 * side +: 16]);
+    assign rows_unused[side] = |(open[16 * side +: 16] & held[16 * side +: 16]) || issue[side].command == CMD_ACT;
   end
 
   refresh_control u_refresh_control (
@@ -200,7 +208,9 @@ module bank_scheduler
     .refresh_ok        (refresh_ok),
     .closed_ok         (next_ok),
     .pending           (read_pending | write_pending),
+    .rows_unused       (rows_unused),
     .block             (block),
+    .hold              (refresh_hold),
     .request           (refresh_request),
     .request_command   (refresh_command),
     .request_bank      (refresh_bank),
@@ -339,14 +349,14 @@ module bank_scheduler
 
     assign read_allow[side][STEP_DATA] = open_slot & data_slot[side] & read_ok[side] & read_credit & ~hold_reads;
     assign read_allow[side][STEP_PRE] = open_slot;
-    assign read_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~favour_write[side];
+    assign read_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~refresh_hold[side] & ~favour_write[side];
     assign read_allow[side][STEP_MRL] = mrl_allow & ~hold_reads;
     assign read_allow[side][STEP_MRW] = open_slot;
     assign read_allow[side][STEP_APER] = open_slot & ~data_slot[side] & image_ok;
 
     assign write_allow[side][STEP_DATA] = open_slot & data_slot[side] & write_ok[side] & ~hold_writes;
     assign write_allow[side][STEP_PRE] = read_allow[side][STEP_PRE];
-    assign write_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~favour_read[side];
+    assign write_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~refresh_hold[side] & ~favour_read[side];
     assign write_allow[side][STEP_MRL] = mrl_allow;
     assign write_allow[side][STEP_MRW] = read_allow[side][STEP_MRW];
     assign write_allow[side][STEP_APER] = open_slot & data_slot[side] & write_ok[side] & mwr_ok & ~hold_writes;

@@ -17,8 +17,10 @@ module refresh_control
   input  logic [1:0]      refresh_ok,
   input  logic [31:0]     closed_ok,
   input  logic [1:0]      pending,
+  input  logic [1:0]      rows_unused,
 
   output logic [1:0]      block,
+  output logic [1:0]      hold,
   output logic [1:0]      request,
   output logic [1:0][3:0] request_command,
   output logic [1:0][3:0] request_bank,
@@ -84,11 +86,25 @@ module refresh_control
     logic        refresh_go;
     logic        owed_down;
     logic        settled;
+    logic [3:0]  owed_next;
 
     assign due = until_due == 16'd0;
     assign counted = due && !interval_changed;
     assign owed_any = owed != 4'd0;
     assign want = refresh_enable && owed != 4'd0 && (owed >= URGENT || refresh_eager || !pending[side]);
+
+    // Hold back ACTs from the cycle in which a refresh is wanted
+    // The refresh then waits until every row that was opened for a request has been used, so that its PREA
+    // closes none of them. The hold is decided from the next owed count, so that it is in place in the first
+    // cycle of the want.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        hold[side] <= 1'b0;
+      end else begin
+        hold[side] <= refresh_enable && owed_next != 4'd0
+                   && (owed_next >= URGENT || refresh_eager || !pending[side]);
+      end
+    end
 
     // Step through the sequence
     always_ff @(posedge clk) begin
@@ -150,7 +166,7 @@ module refresh_control
           end
           default: begin
             settled <= 1'b0;
-            if (want) begin
+            if (want && hold[side] && !rows_unused[side]) begin
               state <= SETTLE;
             end
           end
@@ -159,17 +175,23 @@ module refresh_control
     end
 
     // Count refreshes owed
+    always_comb begin
+      owed_next = owed;
+      if (reset || !refresh_enable || !started) begin
+        owed_next = '0;
+      end else if (counted && !owed_down && owed != 4'd8) begin
+        owed_next = owed + 4'd1;
+      end else if (owed_down && !counted) begin
+        owed_next = owed - 4'd1;
+      end
+    end
+
     always_ff @(posedge clk) begin
+      owed <= owed_next;
       if (reset || !refresh_enable || !started) begin
         until_due <= less_one(timing.t_refi);
-        owed <= '0;
       end else begin
         until_due <= due || interval_changed ? less_one(timing.t_refi) : until_due - 16'd1;
-        if (counted && !owed_down && owed != 4'd8) begin
-          owed <= owed + 4'd1;
-        end else if (owed_down && !counted) begin
-          owed <= owed - 4'd1;
-        end
       end
     end
 
