@@ -172,6 +172,7 @@ module bank_scheduler
   // for steps that replace them (PRE, MRL, MRW). While a refresh waits for unused rows, only the data commands
   // of those rows stay ready.
   logic [1:0]  refresh_hold;
+  logic [1:0]  refresh_hold_open;
   logic [31:0] hold_banks;
 
   assign hold_banks = {{16{refresh_hold[1]}}, {16{refresh_hold[0]}}};
@@ -211,6 +212,7 @@ module bank_scheduler
     .rows_unused       (rows_unused),
     .block             (block),
     .hold              (refresh_hold),
+    .hold_open         (refresh_hold_open),
     .request           (refresh_request),
     .request_command   (refresh_command),
     .request_bank      (refresh_bank),
@@ -349,14 +351,16 @@ module bank_scheduler
 
     assign read_allow[side][STEP_DATA] = open_slot & data_slot[side] & read_ok[side] & read_credit & ~hold_reads;
     assign read_allow[side][STEP_PRE] = open_slot;
-    assign read_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~refresh_hold[side] & ~favour_write[side];
+    assign read_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~refresh_hold[side] & ~refresh_hold_open[side]
+                                         & ~favour_write[side];
     assign read_allow[side][STEP_MRL] = mrl_allow & ~hold_reads;
     assign read_allow[side][STEP_MRW] = open_slot;
     assign read_allow[side][STEP_APER] = open_slot & ~data_slot[side] & image_ok;
 
     assign write_allow[side][STEP_DATA] = open_slot & data_slot[side] & write_ok[side] & ~hold_writes;
     assign write_allow[side][STEP_PRE] = read_allow[side][STEP_PRE];
-    assign write_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~refresh_hold[side] & ~favour_read[side];
+    assign write_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~refresh_hold[side] & ~refresh_hold_open[side]
+                                          & ~favour_read[side];
     assign write_allow[side][STEP_MRL] = mrl_allow;
     assign write_allow[side][STEP_MRW] = read_allow[side][STEP_MRW];
     assign write_allow[side][STEP_APER] = open_slot & data_slot[side] & write_ok[side] & mwr_ok & ~hold_writes;

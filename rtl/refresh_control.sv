@@ -21,6 +21,7 @@ module refresh_control
 
   output logic [1:0]      block,
   output logic [1:0]      hold,
+  output logic [1:0]      hold_open,
   output logic [1:0]      request,
   output logic [1:0][3:0] request_command,
   output logic [1:0][3:0] request_bank,
@@ -103,6 +104,23 @@ module refresh_control
       end else begin
         hold[side] <= refresh_enable && owed_next != 4'd0
                    && (owed_next >= URGENT || refresh_eager || !pending[side]);
+      end
+    end
+
+    // Hold back ACTs also in the last tRCD + 4 cycles before a REFA falls due that will be wanted at once
+    // A row opened then could not have its RD or WR before the decision, so the refresh would wait for it beyond
+    // its bound. A row opened earlier has had its data command by the time the REFA falls due.
+    logic [15:0] open_lead;
+    logic        wanted_at_due;
+
+    assign open_lead = 16'(timing.t_rcd) + 16'd4;
+    assign wanted_at_due = refresh_eager || owed + 4'd1 >= URGENT;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        hold_open[side] <= 1'b0;
+      end else begin
+        hold_open[side] <= refresh_enable && started && !interval_changed && until_due <= open_lead && wanted_at_due;
       end
     end
 
