@@ -448,6 +448,7 @@ def test_short_refresh_interval_has_no_bound():
 ])
 def test_refresh_decision(enabled, eager, owed, waiting, decide):
     assert refresh_decision(enabled, eager, owed, waiting) == decide
+    assert not refresh_decision(enabled, eager, owed, waiting, rows_unused=True)
 
 
 # Owed count
@@ -483,6 +484,25 @@ def test_refresh_interval_write_restarts_count():
     assert refresh.monitor.owed == owed_refreshes(change + 1000, change, 1000, 0, carried=2) == 3
 
 
+def test_zero_refresh_interval_counts_every_cycle():
+    registers = RegisterFile(0)
+    registers.write(REG_TIMING3, timing3(0, 0))
+    refresh = SubchannelRefresh(registers, start=START)
+    for cycle in range(START, START + 6):
+        refresh.step(waiting=True)
+        assert refresh.monitor.owed == owed_refreshes(cycle, START, 0, 0) == cycle - START
+    assert list(refresh.monitor.dues) == [refresh_due(START, number, 0) for number in range(1, 6)]
+
+
+def test_zero_recovery_frees_the_subchannel_after_the_refa():
+    registers = RegisterFile(0)
+    registers.write(REG_TIMING3, timing3(0, TREFI))
+    refresh = SubchannelRefresh(registers, start=START)
+    refresh.run(START + TREFI + 200)
+    assert len(refresh.monitor.refreshes) == 1
+    assert refresh.free_from == refresh.refa_cycle
+
+
 def test_refresh_disable_drops_owed():
     registers = RegisterFile(1)
     refresh = SubchannelRefresh(registers, start=START)
@@ -506,6 +526,26 @@ def test_eager_refresh_meets_its_bounds(waiting):
     assert monitor.most_owed == 1
     assert max(monitor.waits()) == 62
     assert len(monitor.refreshes) == registers.read(REG_REFRESHES) == 19
+
+
+def test_refresh_waits_for_unused_rows():
+    rng = random.Random(11)
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    registers.write(REG_TIMING3, timing3(250, 312))
+    refresh = SubchannelRefresh(registers, start=START)
+
+    # Open a row for a request shortly before each due cycle and use it up to 40 cycles later
+    def rows_unused(cycle):
+        offset = (cycle - START) % 312
+        return offset >= 312 - 2 or offset < rng.randint(0, 40)
+
+    monitor = refresh.run(START + 40 * 312, waiting=True, rows_unused=rows_unused)
+    assert monitor.violations == []
+    assert refresh.holds
+    assert not set(refresh.decisions) & set(refresh.holds)
+    assert monitor.most_owed == 1
+    assert max(monitor.waits()) > refresh_wait_bound(registers.timing)
 
 
 def test_eager_refresh_with_random_traffic():

@@ -17,8 +17,11 @@ module refresh_control
   input  logic [1:0]      refresh_ok,
   input  logic [31:0]     closed_ok,
   input  logic [1:0]      pending,
+  input  logic [1:0]      rows_unused,
 
   output logic [1:0]      block,
+  output logic [1:0]      hold,
+  output logic [1:0]      hold_open,
   output logic [1:0]      request,
   output logic [1:0][3:0] request_command,
   output logic [1:0][3:0] request_bank,
@@ -65,6 +68,11 @@ module refresh_control
 
   assign interval_changed = interval != timing.t_refi;
 
+  // Count a zero field as one cycle, so that its load does not wrap
+  function automatic logic [15:0] less_one(input logic [15:0] value);
+    return value == 16'd0 ? 16'd0 : value - 16'd1;
+  endfunction
+
   for (genvar side = 0; side < 2; side++) begin : g_side
     state_t      state;
     logic        started;
@@ -79,11 +87,42 @@ module refresh_control
     logic        refresh_go;
     logic        owed_down;
     logic        settled;
+    logic [3:0]  owed_next;
 
     assign due = until_due == 16'd0;
     assign counted = due && !interval_changed;
     assign owed_any = owed != 4'd0;
     assign want = refresh_enable && owed != 4'd0 && (owed >= URGENT || refresh_eager || !pending[side]);
+
+    // Hold back ACTs from the cycle in which a refresh is wanted
+    // The refresh then waits until every row that was opened for a request has been used, so that its PREA
+    // closes none of them. The hold is decided from the next owed count, so that it is in place in the first
+    // cycle of the want.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        hold[side] <= 1'b0;
+      end else begin
+        hold[side] <= refresh_enable && owed_next != 4'd0
+                   && (owed_next >= URGENT || refresh_eager || !pending[side]);
+      end
+    end
+
+    // Hold back ACTs also in the last tRCD + 4 cycles before a REFA falls due that will be wanted at once
+    // A row opened then could not have its RD or WR before the decision, so the refresh would wait for it beyond
+    // its bound. A row opened earlier has had its data command by the time the REFA falls due.
+    logic [15:0] open_lead;
+    logic        wanted_at_due;
+
+    assign open_lead = 16'(timing.t_rcd) + 16'd4;
+    assign wanted_at_due = refresh_eager || owed + 4'd1 >= URGENT;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        hold_open[side] <= 1'b0;
+      end else begin
+        hold_open[side] <= refresh_enable && started && !interval_changed && until_due <= open_lead && wanted_at_due;
+      end
+    end
 
     // Step through the sequence
     always_ff @(posedge clk) begin
@@ -131,7 +170,7 @@ module refresh_control
           end
           REFRESH: begin
             if (refresh_ready[side]) begin
-              until_recovered <= timing.t_rfc - 16'd1;
+              until_recovered <= less_one(timing.t_rfc);
               owed_down <= owed_any;
               state <= RECOVER;
             end
@@ -145,7 +184,7 @@ module refresh_control
           end
           default: begin
             settled <= 1'b0;
-            if (want) begin
+            if (want && hold[side] && !rows_unused[side]) begin
               state <= SETTLE;
             end
           end
@@ -154,17 +193,23 @@ module refresh_control
     end
 
     // Count refreshes owed
-    always_ff @(posedge clk) begin
+    always_comb begin
+      owed_next = owed;
       if (reset || !refresh_enable || !started) begin
-        until_due <= timing.t_refi - 16'd1;
-        owed <= '0;
+        owed_next = '0;
+      end else if (counted && !owed_down && owed != 4'd8) begin
+        owed_next = owed + 4'd1;
+      end else if (owed_down && !counted) begin
+        owed_next = owed - 4'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      owed <= owed_next;
+      if (reset || !refresh_enable || !started) begin
+        until_due <= less_one(timing.t_refi);
       end else begin
-        until_due <= due || interval_changed ? timing.t_refi - 16'd1 : until_due - 16'd1;
-        if (counted && !owed_down && owed != 4'd8) begin
-          owed <= owed + 4'd1;
-        end else if (owed_down && !counted) begin
-          owed <= owed - 4'd1;
-        end
+        until_due <= due || interval_changed ? less_one(timing.t_refi) : until_due - 16'd1;
       end
     end
 
