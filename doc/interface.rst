@@ -606,7 +606,15 @@ bursts whose marks it holds count as one burst for this rule.
 Every accepted request completes. A request is never held back forever by
 younger requests to other bursts. A row that the block opens, or a tag that it
 loads, for a request is kept until one request has used it, so two requests to
-one bank cannot keep replacing each other's row or tag.
+one bank cannot keep replacing each other's row or tag. A refresh never closes
+such a row before it has been used (see `Refresh`_).
+
+Reads and writes take turns on each subchannel. Once a subchannel has issued
+64 commands for requests of one direction while a request of the other
+direction waited and that direction issued no RD or WR, the waiting direction
+goes first. Until its next RD or WR, until it has nothing waiting, or for at
+most 1,024 cycles, the other direction then issues no ACT, and no RD, MRL, WR
+or MWR while the waiting direction is held by tRTW or tWTR.
 
 How the block keeps the order
 -----------------------------
@@ -758,7 +766,8 @@ A WR of a full burst, or of a partial burst that was marked, has a write data
 mask of zero, and the unstrobed bytes of the marked case are sent as zeros.
 A WR of a partial unmarked burst masks the unstrobed bytes. An MWR sends the
 256 register bits on ``dfiN_wrdata`` with a write data mask of zero, and a
-metadata mask of all ones.
+metadata mask of all ones. This holds at every WL from 4 to 16, whatever the
+other burst of the line or the other subchannel issues around it.
 
 For a RD or MRL in cycle c, the PHY returns ``dfiN_rddata_valid`` = 1 in
 cycles c + RL and c + RL + 1. Beat 0 carries burst bits 127:0 and field m
@@ -844,10 +853,11 @@ after it, for every rule that needs at most 255 cycles (see `Limits`_).
      - MRL, MRW or MWR to any command of the same bank
    * - tRFC
      - 250
-     - REFA to any command
+     - REFA to any command. A value of 0 counts as 1.
    * - tREFI
      - 3,466
-     - mean interval between REFAs, described below
+     - mean interval between REFAs, described below. A value of 0 counts as
+       1.
    * - RL
      - 12
      - read latency, RD or MRL to beat 0 of its read data
@@ -878,8 +888,13 @@ subchannel has no request waiting and no refresh sequence running goes out at
 most tPRE + tRP + 8 cycles after it falls due. A request waits from 4 cycles
 after its acceptance until both its bursts have been issued, and an error
 request never waits. Under traffic the REFA is put off, and a REFA is forced
-each time four are owed. A refresh goes out as PREA, then REFA
-once every bank allows it. From the cycle in which the block decides to
+each time four are owed. A refresh never closes a row that the block opened
+for a request before one request has used it. From the cycle in which a
+refresh is wanted, the subchannel opens no row and issues only the RD or WR of
+such rows, and it decides to refresh once each of them has had one. No row is
+opened in the last tRCD + 4 cycles before a REFA falls due that will be wanted
+at once, so a row opened earlier has normally had its RD or WR by then. A
+refresh goes out as PREA, then REFA once every bank allows it. From the cycle in which the block decides to
 refresh until tRFC after the REFA, no other command goes to the subchannel.
 This is the refresh sequence. Once the decision is taken, the sequence runs to
 its end whatever the registers hold, except that revision 1 leaves its REFA
@@ -910,7 +925,9 @@ subchannel owes no REFA and has no refresh sequence running:
 
 * The subchannel owes at most one REFA.
 * Every REFA goes out at most tPRE + tRP + 8 cycles after it falls due, which
-  is 62 cycles with the defaults.
+  is 62 cycles with the defaults, unless a row opened for a request has not
+  had its RD or WR when the REFA falls due. The refresh then waits for it, as
+  `Refresh`_ describes.
 
 Each refresh then takes the subchannel for at most tRFC + tPRE + tRP + 8
 cycles of every tREFI, 9% with the defaults. With a shorter tREFI the
@@ -1235,7 +1252,8 @@ the reset.
    * - DFI write data
      - The data beats of every WR and MWR issued before the reset go out in
        their cycles, at the WL with which the command was issued, with their
-       data and masks, also while the domain is in reset.
+       data and masks, also while the domain is in reset. An MWR's data is its
+       tag's register image with the aperture write's strobed bytes ORed in.
    * - DFI read data
      - Read beats of commands issued before the reset are ignored.
    * - Register port

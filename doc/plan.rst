@@ -352,9 +352,20 @@ start-up sequence and refresh come first. Otherwise each queue offers its
 oldest ready entry for a data command (RD or WR to an open row) and its
 oldest ready entry for a preparation step (PRE, MRW, MRL, ACT, aperture read
 or MWR). A data command goes before preparation, and between the queues the
-read goes first unless the write queue is draining. Draining starts when the
-write queue holds ``QUEUE_LINES`` / 2 (12) writes and stops when it holds
-``QUEUE_LINES`` / 4 (6).
+read goes first unless the write queue is draining or the writes are
+favoured. Draining starts when the write queue holds ``QUEUE_LINES`` / 2 (12)
+writes and stops when it holds ``QUEUE_LINES`` / 4 (6).
+
+Neither direction can starve the other. Each subchannel counts the commands
+it gives one direction while the other has a request waiting and issues no
+data command. At 64 the waiting direction is favoured: its offers go first,
+the other direction issues no ACT, which could reopen a bank that the favoured
+request has just closed, and no data command while the favoured one waits out
+tRTW or tWTR, since each would start that wait again. The favour ends with the
+favoured direction's next data command, when it has nothing waiting, or after
+1,024 cycles, because a favoured request can wait for an older request of the
+other direction. Both flags are flops decided a cycle ahead, like the drain
+flag, so the pick reads them as it reads the others.
 
 The readiness of every entry is computed one cycle ahead and held in flops,
 so that the pick reads flops only. The pick and the update are split at the
@@ -1286,747 +1297,31 @@ the starting utilization stays that of the synthesized netlist (49.99% main,
 Revision 1
 ==========
 
-Revision 1 is the block's first functional change after the base masks of
-release 1.2. It adds CTRL bit 1, REFRESH_EAGER, with which a subchannel takes
-a REFA as soon as one is owed, whether or not requests wait, and a read-only
-REVISION register at 0x0C that reads 1. The interface document gives both,
-with the bounds on owed REFAs. It is made in the metal layers alone, on the
-spare groups of `Spare cells`_, so release 1.2's base layers stay as they are.
+Revision 1 is the block's first functional change after release 1.2. It adds
+CTRL bit 1, REFRESH_EAGER, with which a subchannel takes a REFA as soon as one
+is owed, whether or not requests wait, and a read-only REVISION register at
+0x0C that reads 1. The interface document gives both, with the bounds on owed
+REFAs. The bit is one register beside REFRESH_EN in ``config_registers``, and
+each subchannel ORs it with the urgent compare of its refresh decision.
 
-Patches and sign-off
---------------------
-
-Everything that ships in revision 0 stays as it is: ``rtl/``, ``tb/``,
-``tests/cases/``, ``constraints/`` and the flow scripts, so make still builds
-release 1.2's databases. The change lives in ``eco/revision_1/`` as six
-patches, which ``make revision-1`` applies without fuzz, in this order, to a
-copy of the frozen files under ``build/revision_1/source``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Patch
-     - Content
-   * - ``model.patch``
-     - the reference model's register file for both revisions, the refresh
-       decision of each, the owed count against the tREFI timeline and the
-       interface's bounds as functions of the timing registers, with tests
-       (``make revision-1-model``)
-   * - ``bench.patch``
-     - the new scenarios inside the bench's existing twelve runs, a monitor of
-       owed REFAs against the tREFI timeline, and exactly four changed
-       expectations, each with its reason in the patch's description
-   * - ``rtl.patch``
-     - the new bit as one register beside REFRESH_EN in
-       ``config_registers``, its read and the REVISION read, and the eager
-       term in each subchannel's refresh decision, ORed with the urgent
-       compare. No other logic is touched, so the resynthesized netlist
-       differs from revision 0's only by the change.
-   * - ``refresh_model.patch``
-     - the rule of `Refresh fix`_ in the model, revision 0's owed count with
-       its wrap, and a measure of REFAs ahead of the schedule, with tests
-   * - ``refresh_bench.patch``
-     - the cases of design review F20 through the register port with a long
-       tRP, a limit of eight REFAs ahead of the schedule in the device model,
-       and the restart check, inside the existing runs
-   * - ``refresh_rtl.patch``
-     - the refresh fix in ``refresh_control``
-
-The sign-off level ``lpddr6_mc_rev1`` (``signoff/lpddr6_mc_rev1.toml``) takes
-the same locked limits and the shared settings, and names the copy's design
-file, ``build/revision_1/design.json``. ``make bench-revision-1`` runs its
-design and bench checks, with coverage and mutants. With the metal ECO of
-`Revision 1 in metal`_ it and ``lpddr6_mc_short_rev1`` gain their layouts and
-``[frozen]`` tables. ``make revision-1-synth`` synthesizes the copy with the
-frozen settings. That netlist is the reference for the ECO's equivalence check and
-the guide to the logic that the ECO adds, and it is never laid out.
-
-The figures below come from ``make revision-1-fit``, which reads release
-1.2's netlist and final databases and rebuilds nothing. Its three scripts are
-``eco/revision_1/netlist_diff.py`` (both synthesized netlists),
-``eco/revision_1/spare_fit.py`` (each outline's final DEF, with the nets that
-the change touches found by their function, the spare cells chosen and the
-mapping written to ``build/revision_1_fit/OUTLINE/spare_fit.tsv``) and
-``eco/revision_1/fit_timing.tcl`` (each outline's ``6_final.odb`` with
-sign-off's own extraction in the ``func`` mode, one corner per session, timed
-as released and again with the mapping made in that session alone).
-
-Reference netlist
------------------
-
-Revision 1 has one register more than revision 0 and 875 standard cells
-fewer. The difference in cells does not come from the change. Synthesis built
-the whole netlist anew, and its buffers, inverters and complex gates came out
-differently all over the block (624 fewer ``INVx1_ASAP7_75t_L``, 528 fewer
-``AO32x1_ASAP7_75t_L`` and 247 more ``OA222x2_ASAP7_75t_L``, for example).
-
-.. list-table:: Synthesis summaries, ``summary.rpt`` of each netlist, as
-   ``netlist_diff.py`` prints them
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure
-     - Revision 0
-     - Revision 1
-     - Change
-   * - standard cells
-     - 62,616
-     - 61,741
-     - −875
-   * - flops
-     - 11,643
-     - 11,644
-     - +1
-   * - clock gates
-     - 198
-     - 198
-     - 0
-   * - buffers and inverters
-     - 11,315
-     - 10,699
-     - −616
-   * - cell area (um2)
-     - 8,665.4
-     - 8,614.4
-     - −51.0
-   * - nets
-     - 64,399
-     - 63,534
-     - −865
-
-Synthesis draws instance and net names anew, so ``netlist_diff.py`` pairs only
-what keeps its name: registers, clock gates, macros and ports. The only
-register that is new is ``u_config_registers.refresh_eager``, and none is
-gone. The 198 clock gates, 12 macros and 1,468 port bits are the same. The
-script then follows each changed register's D input back to registers and
-ports and compares the two cones, by their leaves and by their values on 8,192
-random vectors in which every register of either netlist takes the same value
-by name.
-
-.. list-table:: Cones of the changed registers, ``netlist_diff.py``
-   :header-rows: 1
-   :widths: 40 14 14 32
-
-   * - Register
-     - Cells, rev 0
-     - Cells, rev 1
-     - Revision 1 must equal
-   * - ``refresh_eager``
-     - none
-     - 30
-     - revision 0's ``refresh_enable`` with ``access_wdata[1]``, but 0 in
-       reset
-   * - ``refresh_enable``
-     - 27
-     - 28
-     - revision 0
-   * - ``read_low_sample[0]``
-     - 40
-     - 35
-     - revision 0, or 1 for index 3
-   * - ``read_low_sample[1]``
-     - 41
-     - 37
-     - revision 0, or ``refresh_eager`` for index 1 (CTRL)
-   * - ``g_side[0].state[2:0]``
-     - 417 to 419
-     - 431 to 433
-     - revision 0, and with ``refresh_eager`` set, revision 0 with no
-       request pending
-   * - ``g_side[1].state[2:0]``
-     - 371 to 373
-     - 371 to 373
-     - as for subchannel 0
-
-Each relation holds on all 8,192 vectors. Revision 1's ``read_low_sample[1]``
-and the six state registers read one leaf more than in revision 0, the QN of
-``refresh_eager``, and no other leaf changed. Of the 30 cells behind
-``refresh_eager``, 5 serve no other changed register. ``state[0]`` of each
-subchannel never differs, because RUN (7) and SETTLE (1) share bit 0.
-
-The comparison cannot pair gates outside these cones, so it counts the
-restructuring elsewhere but cannot tell what it is. It sees neither the
-layout, the scan chains nor timing. Random vectors find a wrong relation
-quickly, but they are no proof, and no equivalence check was run for this
-comparison.
-
-Mapping onto the spare mix
---------------------------
-
-In release 1.2's layout the decode of ``access_address[7:2]`` stands next to
-the register port's registers, and it holds single-index nets for indexes 0
-to 2 and 4 to 13 but none for index 3. CTRL's load is not one net either.
-Synthesis folded ``write_access``, ``index == CTRL`` and the reset into one
-``AO332x1`` and one ``OR2x2`` in front of ``refresh_enable``. The urgent
-compare is not a gate of its own. In each subchannel, ``owed[3]`` and
-``owed[2]`` enter one complex gate together with the two ``AND5x1`` cells
-that give ``!pending`` (an ``AOI211x1`` for subchannel 0 and an ``AO221x1``
-for subchannel 1). ``spare_fit.py`` finds each of these nets by its value,
-not by its name, since the repairs renamed some of them differently in the
-two outlines.
-
-The change takes 15 spare cells in five parts:
-
-.. list-table:: The change on the spare mix, ``spare_fit.py``
-   :header-rows: 1
-   :widths: 16 34 50
-
-   * - Part
-     - Cells
-     - Function
-   * - register
-     - ``SDFHx1``, ``AND2x2``, ``NAND2x1``, ``AO22x1``, ``NOR2x1``,
-       ``BUFx4``
-     - load = write & (index == 1), from the AND2 and NAND2. D =
-       NOR2(reset, AO22(load, wdata[1]_n, load_n, QN)). The BUFx4 drives the
-       eager term to the scheduler.
-   * - read_0
-     - 2 ``NOR2x1``, 2 ``NAND2x1``
-     - index 3 from NOR2(address[2]_n, address[3]_n) and NOR2(address[4] |
-       address[5], address[6] | address[7]), and D of ``read_low_sample[0]``
-       = NAND2(!read_word[0], index != 3)
-   * - read_1
-     - ``INVx1``, 2 ``NAND2x1``
-     - D of ``read_low_sample[1]`` = NAND2(!read_word[1], NAND2(eager,
-       index == 1))
-   * - refresh_0, refresh_1
-     - ``NAND2x1`` each
-     - owed[3] | eager = NAND2(QN of ``owed[3]``, eager_n), into the pin of
-       the decision gate that ``owed[3]`` drives today
-
-The flop's QN, the register port's QN of ``hold_wdata[1]`` and ``owed[3]``'s
-QN are used as they are, so the register part needs no inverter. The inverter
-that drives each sample register's D today is left with its output open, and
-the new read NAND2 drives D in its place. The spare flop's D input, tied to
-its group's ``tie_low`` net today, moves to the NOR2. The flop keeps its clock
-leaf, its scan enable on the ``scan_en`` tree and its scan link, and its QN,
-the only output of ``SDFHx1``, gains the new loads. In both outlines the
-chosen flop hangs on the same clock leaf as ``refresh_enable``, so its own
-paths see almost no skew.
-
-The script measures each new connection along x plus along y, from the pin of
-the spare cell to the nearest pin of the existing net it joins, or from the
-new driver's pin to its load. It tries every group for the register part and
-combines the nearest groups of the others, and it keeps the choice of least
-total wire in which no group runs short of a master.
-
-.. list-table:: Groups and wire of each part, ``spare_fit.py`` on each
-   outline's ``6_final.def``
-   :header-rows: 1
-   :widths: 20 14 16 20 14 16
-
-   * - Part
-     - Main group
-     - Main wire (um)
-     - Short group
-     - Short wire (um)
-     - Connections
-   * - register
-     - 11
-     - 52.1
-     - 10
-     - 72.7
-     - 12
-   * - read_0
-     - 10
-     - 160.6
-     - 00
-     - 112.0
-     - 9
-   * - read_1
-     - 21
-     - 68.8
-     - 20
-     - 83.2
-     - 6
-   * - refresh_0
-     - 12
-     - 72.0
-     - 11
-     - 93.6
-     - 3
-   * - refresh_1
-     - 12
-     - 57.2
-     - 12
-     - 97.4
-     - 3
-   * - total
-     - 4 groups
-     - 410.7
-     - 5 groups
-     - 458.9
-     - 33
-
-The longest connection is the BUFx4's branch to the subchannel 1 NAND2, 44.7
-um in the main outline and 82.5 um in the short one, where the register's
-group stands at the west end of the core (x = 16.5 um) and the scheduler near
-x = 85 um. Eight other connections in the main outline and seven in the short
-one are longer than 20 um and are driven by the spare gate or the existing
-driver alone. The slack below shows that none of them needs a buffer.
-
-.. list-table:: Spare cells used, ``spare_fit.py``
-   :header-rows: 1
-   :widths: 34 12 12 42
-
-   * - Master
-     - Used
-     - Held
-     - Groups used (main, short)
-   * - ``SDFHx1_ASAP7_75t_L``
-     - 1
-     - 60
-     - 1, 1
-   * - ``NAND2x1_ASAP7_75t_L``
-     - 7
-     - 60
-     - 4, 5
-   * - ``NOR2x1_ASAP7_75t_L``
-     - 3
-     - 60
-     - 2, 2
-   * - ``AND2x2_ASAP7_75t_L``
-     - 1
-     - 30
-     - 1, 1
-   * - ``AO22x1_ASAP7_75t_L``
-     - 1
-     - 30
-     - 1, 1
-   * - ``BUFx4_ASAP7_75t_L``
-     - 1
-     - 30
-     - 1, 1
-   * - ``INVx1_ASAP7_75t_L``
-     - 1
-     - 60
-     - 1, 1
-
-The delay cells and the ``reg_clk`` flops are not used. With the change made
-on the DEF's own netlist, ``spare_fit.py`` computes the next state of
-``refresh_eager`` (the spare flop), ``refresh_enable``, both read sample bits
-and the six state registers and compares it with revision 1's synthesized
-netlist on the same 8,192 vectors. All ten are equal on both outlines. Before
-the change seven of them differ, and the three that revision 1 leaves as they
-are (``refresh_enable`` and ``state[0]`` of each subchannel) are equal.
-
-Slack
------
-
-Sign-off's extraction is read into the router's timer with one corner loaded,
-as sign-off times it. The wires of the nets that the change alters are
-estimated from the placement with the platform's wire values (0.173 fF and
-32.3 ohm a um), because the extraction does not hold them. The changed layout
-keeps the release's worst slack and has no slew or capacitance miss on either
-outline.
-
-.. list-table:: Setup at the slow corner (ps), ``fit_timing.tcl`` on
-   ``6_final.odb`` with sign-off's ``SS.spef``
-   :header-rows: 1
-   :widths: 36 16 16 16 16
-
-   * - End
-     - Main, 1.2
-     - Main, rev 1
-     - Short, 1.2
-     - Short, rev 1
-   * - worst of the design
-     - 35.5
-     - 35.5
-     - 32.0
-     - 32.0
-   * - ``read_low_sample[0]/D``
-     - 262.3
-     - 199.3
-     - 208.7
-     - 129.0
-   * - ``read_low_sample[1]/D``
-     - 559.5
-     - 493.9
-     - 529.3
-     - 486.9
-   * - ``refresh_enable/D``
-     - 502.3
-     - 493.6
-     - 543.3
-     - 531.4
-   * - worst ``state`` register D
-     - 186.2
-     - 186.2
-     - 125.1
-     - 125.1
-   * - spare flop D (``refresh_eager``)
-     - tied
-     - 505.9
-     - tied
-     - 547.1
-   * - worst path from the spare flop
-     - 1,009.1
-     - 583.3
-     - 1,011.6
-     - 571.2
-
-.. list-table:: Hold at the fast corner (ps), ``fit_timing.tcl`` on
-   ``6_final.odb`` with sign-off's ``FF.spef``
-   :header-rows: 1
-   :widths: 36 16 16 16 16
-
-   * - End
-     - Main, 1.2
-     - Main, rev 1
-     - Short, 1.2
-     - Short, rev 1
-   * - worst of the design
-     - 2.0
-     - 2.0
-     - 2.1
-     - 2.1
-   * - ``read_low_sample[0]/D``
-     - 57.7
-     - 84.3
-     - 72.3
-     - 107.5
-   * - ``read_low_sample[1]/D``
-     - 38.6
-     - 46.7
-     - 58.4
-     - 65.8
-   * - ``refresh_enable/D``
-     - 68.2
-     - 68.2
-     - 65.4
-     - 70.3
-   * - worst ``state`` register D
-     - 42.3
-     - 42.3
-     - 37.5
-     - 37.5
-   * - spare flop D (``refresh_eager``)
-     - tied
-     - 74.4
-     - tied
-     - 66.1
-   * - worst path from the spare flop
-     - 13.3
-     - 50.7
-     - 12.8
-     - 41.9
-
-Before the change the spare flop launches only its scan link to the other flop
-of its group, so the last row of each table gives that link for release 1.2.
-With the change the worst setup path from the flop runs to a state register,
-and the worst hold path is still the link, whose slack rises from 13.3 ps to
-50.7 ps (main) and from 12.8 ps to 41.9 ps (short) as the new loads slow it.
-The worst hold path into the spare flop is its own loop through the AO22 and
-the NOR2 on one clock leaf, with 74.4 ps (main) and 66.1 ps (short). The
-margin of the last hold repair is 2 ps, so the group's HB4 and HB2 cells are
-not needed.
-
-On release 1.2 the refresh decision is not close to the block's critical
-path. The state registers' worst paths start at the ``dfi_init_complete``
-port, with at least 186.2 ps (main) and 125.1 ps (short). The worst paths of
-the design lie in the AXI read return and the address lanes. The table gives
-the worst path through each pin of the decision gate, where the eager term
-could enter.
-
-.. list-table:: Setup through the decision gate (ps), ``fit_timing.tcl``,
-   slow corner
-   :header-rows: 1
-   :widths: 22 22 14 14 14 14
-
-   * - Subchannel
-     - Pin
-     - Main, 1.2
-     - Main, rev 1
-     - Short, 1.2
-     - Short, rev 1
-   * - 0
-     - ``owed[3]`` input (C)
-     - 766.5
-     - 620.2
-     - 774.5
-     - 608.4
-   * - 0
-     - pending inputs (A1, A2)
-     - 358.2, 377.5
-     - same
-     - 366.6, 309.3
-     - same
-   * - 0
-     - gate output
-     - 358.2
-     - 358.2
-     - 309.3
-     - 309.3
-   * - 1
-     - ``owed[3]`` input (C)
-     - 731.1
-     - 583.3
-     - 728.1
-     - 571.2
-   * - 1
-     - pending inputs (B1, B2)
-     - 322.4, 325.8
-     - same
-     - 341.2, 353.3
-     - same
-   * - 1
-     - gate output
-     - 322.4
-     - 322.4
-     - 341.2
-     - 341.2
-
-The eager term enters at the ``owed[3]`` input of each decision gate, ORed
-with ``owed[3]`` by a NAND2 of the two QNs. That is the output of the urgent
-compare in the RTL (``owed >= URGENT || refresh_eager``), and it is fed from
-registers only. The pending inputs, the gate itself and its output keep their
-cells and their loads, so the paths from the request queues are unchanged.
-``want`` remains ``refresh_enable && owed != 0 && (owed >= 4 ||
-refresh_eager || !pending)``, which the function check above confirms. An OR
-at the gate's output would also fit (309.3 ps at least), but it would put a
-gate on the pending paths, so it was not chosen.
-
-What the fit did not check
---------------------------
-
-The fit above was made before the refresh fix joined revision 1 and before
-any routing. `Revision 1 in metal`_ gives the layout that was made, and
-settles the first, second and fourth items below.
-
-* No ECO route was made. The wires of the changed nets are placement
-  estimates of the router, not sign-off extraction. Routing room in the
-  channels used and the DRC of the metal change are unknown.
-* Only the ``func`` mode at the slow and fast corners was timed. The
-  ``shift`` mode and the typical corner were not. The new flop's QN carries
-  its scan link and three more loads, which in ``func`` raised the link's
-  hold slack, as above.
-* The router's timer reads release 1.2 a little more pessimistically than
-  sign-off. Its worst setup is 35.5 ps (main) and 32.0 ps (short) against
-  sign-off's 35.8 ps and 41.4 ps (``report.json`` in
-  ``build/signoff/lpddr6_mc`` and ``build/signoff/lpddr6_mc_short``), because
-  it gives the ``AO332x1`` cells of the short outline's worst path about 4 ps
-  more each. Its worst hold is 2.0 ps and 2.1 ps against 2.9 ps and 2.8 ps.
-* The function of the patched layout was compared with revision 1's netlist
-  by simulation only. The equivalence check was not run on it.
-* The scan content changes with the flop's data input, so the test patterns
-  must be generated again.
-
-Revision 1 in metal
-===================
-
-Revision 1 is laid out on release 1.2's final databases of both outlines, in
-the metal layers alone. Every cell keeps its master and its place, the power
-grid keeps every shape, and only the wiring of the nets that the change
-alters is drawn anew. The figures of this section come from run 018.
-
-Refresh fix
------------
-
-Design review F20 joins revision 1. A REFRESH_EN clear inside a refresh
-sequence empties the owed count, and the sequence's REFA then either goes out
-after the clear has completed or lowers the empty count, which wraps to 15.
-The interface (*lpddr6_mc interface*, section "Clearing REFRESH_EN") now
-says that no REFA follows a completed clear and that the count restarts at a
-set. ``refresh_rtl.patch`` gives each subchannel a REFA only while one is
-owed::
+Design review F20 is fixed in the same revision. A REFRESH_EN clear inside a
+refresh sequence empties the owed count, and the sequence's REFA then either
+went out after the clear had completed or lowered the empty count, which
+wrapped to 15. Each subchannel now gives a REFA only while one is owed::
 
     refresh_go = refresh_ready[side] && owed != 0
 
 and uses it in place of ``refresh_ready`` for the command request, for the
 REFRESHES event and for ``owed_down``. The state machine keeps the ungated
 ``refresh_ready``, so a sequence whose REFA is left out still passes through
-RECOVER and waits out tRFC. That costs one tRFC in a case that only a
-REFRESH_EN write inside a sequence reaches, and it leaves the state registers'
-logic as it is.
+RECOVER and waits out tRFC.
 
-In the netlist, the decision ``REFRESH & refresh_ready`` is one net of each
-subchannel (an ``OR2x2`` in inverted form, with an inverter after it on
-subchannel 1). Its loads split into the state machine, which keeps them, and
-the command select, which takes the gated decision. ``owed_down`` and the
-refresh event flag of the subchannel share one D net. The fix therefore
-enters at three points of each subchannel, all found by their function:
-
-* an ``INVx1`` of the decision and a ``NAND2x1`` with the existing ``owed !=
-  0`` net (an ``OR2x2`` of the owed bits) drive the command select loads of
-  the inverted decision (two pins on subchannel 0, one on subchannel 1)
-* on subchannel 1 only, a second ``INVx1`` drives the one load that takes the
-  decision in true polarity
-* an ``AND2x2`` of the shared D net and ``owed != 0`` drives the D pins of
-  ``owed_down`` and of the event flag
-
-These are the only points at which the REFA can be held back without
-touching the state machine. The command select paths keep at least 233.5 ps
-of setup in the fit's timing (main outline, release 1.2's extraction with
-placement estimates of the new wires), against 368.3 ps before.
-
-Spare cells and groups
-----------------------
-
-``spare_fit.py`` maps the fix with the eager change of `Mapping onto the
-spare mix`_ onto 22 spare cells. It places the two parts of each subchannel
-in one group where that group holds both, so the eager term of subchannel 0
-moved from group 12 to group 22 in the main outline.
-
-.. list-table:: Groups and estimated wire of each part, run 018
-   :header-rows: 1
-   :widths: 20 14 16 20 14 16
-
-   * - Part
-     - Main group
-     - Main wire (um)
-     - Short group
-     - Short wire (um)
-     - Cells
-   * - register
-     - 11
-     - 52.1
-     - 10
-     - 72.7
-     - 6
-   * - read_0
-     - 10
-     - 160.6
-     - 00
-     - 112.0
-     - 4
-   * - read_1
-     - 21
-     - 68.8
-     - 20
-     - 83.2
-     - 3
-   * - refresh_0
-     - 22
-     - 72.4
-     - 11
-     - 93.6
-     - 1
-   * - refresh_1
-     - 12
-     - 55.9
-     - 12
-     - 97.4
-     - 1
-   * - clear_0
-     - 22
-     - 265.3
-     - 22
-     - 321.7
-     - 3
-   * - clear_1
-     - 12
-     - 181.9
-     - 12
-     - 198.5
-     - 4
-   * - total
-     - 5 groups
-     - 857.1
-     - 6 groups
-     - 979.1
-     - 22
-
-The estimate sums, for each new connection, the Manhattan distance from the
-spare's pin to the nearest pin of the net it joins. The router joins the
-loads of a net as a tree, so the 21 new nets came out at 430.7 um (main) and
-499.6 um (short) of routed wire against estimates of 534.3 um and 624.1 um.
-
-.. list-table:: Spare cells of each master after revision 1, both outlines
-   :header-rows: 1
-   :widths: 34 12 12 12
-
-   * - Master
-     - Held
-     - Used
-     - Left
-   * - ``SDFHx1_ASAP7_75t_L``
-     - 62
-     - 1
-     - 61
-   * - ``INVx1_ASAP7_75t_L``
-     - 60
-     - 4
-     - 56
-   * - ``NAND2x1_ASAP7_75t_L``
-     - 60
-     - 9
-     - 51
-   * - ``NOR2x1_ASAP7_75t_L``
-     - 60
-     - 3
-     - 57
-   * - ``AND2x2_ASAP7_75t_L``
-     - 30
-     - 3
-     - 27
-   * - ``AO22x1_ASAP7_75t_L``
-     - 30
-     - 1
-     - 29
-   * - ``BUFx4_ASAP7_75t_L``
-     - 30
-     - 1
-     - 29
-   * - ``XOR2x2_ASAP7_75t_L``, ``HB4xp67_ASAP7_75t_R``,
-       ``HB2xp67_ASAP7_75t_R``
-     - 30, 60, 30
-     - 0
-     - all
-
-The spare cell check prints what is left of each master in each group. In
-the main outline, groups 10, 11, 12, 21 and 22 are partly used, and group 12
-has no inverter and no NAND2x1 left. The reach of the unused spares stays
-within 40 um of every logic cell (worst 31.97 um, main).
-
-ECO steps
----------
-
-``make eco`` (``OUTLINE=short`` for the short outline) runs these steps, and
-each stops the ECO when it fails:
-
-#. Apply the six patches to the copy and synthesize the reference netlist.
-#. Check that the start is release 1.2: the SHA-256 of the outline's final
-   DEF and netlist must match ``eco/revision_1/start.sha256``, written from
-   the build of run 016 by ``start_manifest.py``. The GDS is not in it,
-   because its writer stamps the time. The per-layer comparison below holds
-   it instead.
-#. Fit the change to the spares (``spare_fit.py``) on the final DEF.
-#. Make the change on the final database (``eco_change.tcl``). The script
-   checks that each taken cell is a spare of the right master, lifts
-   dont_touch on the taken spares and on their tie nets alone, cuts the
-   taken pins from their ties, joins them, and puts dont_touch back on the
-   tie nets, which all still feed unused spares. It prints both lists, and
-   it places, moves, sizes and swaps nothing.
-#. Prove the changed netlist, before any routing, equal to the reference
-   (``equiv``) and to the patched RTL (``rtl``) with sign-off's own checks.
-#. Route the changed nets (``eco_route.tcl``). The router moves the wires of
-   neighbouring nets and clock trunks to make room, whatever their type, so
-   every other net's wiring is copied into special wiring in that session
-   and held. Where the router leaves a violation, the held signal nets with
-   wire on that layer or the next within 0.5 um of it are freed and routed
-   again with the changed nets, and their names are written out. Antenna
-   violations are cured by the routing alone.
-#. Splice the routed nets into the layout (``splice_routes.py``), which fails
-   unless every other net's wiring is exactly release 1.2's.
-#. Write the final database, netlist and parasitics (``eco_finish.tcl``), the
-   GDS with the cell layouts, and the hand-off views in
-   ``build/views/OUTLINE_revision_1``.
-
-``make eco-checks`` then runs the project's checks on the result, and
-``make eco-timing`` the slack through each used spare on sign-off's
-extraction.
-
-Masks
------
-
-``mask_diff.py`` compares the two GDS files layer by layer. The cells below
-the top are drawn alike and placed alike, so every change lies in the top
-cell's wiring and vias. In both outlines 13 layers differ: M1 to M7 and V1 to
-V6. M1 changes because the ``VIA12`` cells of the new wires carry M1 pads. M8,
-M9, V7, V8 and all base layers are unchanged, so revision 1 needs 13 new
-masks.
+Revision 1 is synthesized and laid out from the RTL with the rest of the
+block. Release 1.2's layouts stay revision 0. Revision 1 was first made in
+metal alone on release 1.2's spare cells (run 018). That ECO, its patches and
+its plan stay in ``eco/revision_1/`` and run at commit 6fbf3a3, but nothing in
+the build uses them except the two bench patches, which the bench still
+applies to the locked bench files.
 
 
 Verification
