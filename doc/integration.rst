@@ -830,15 +830,14 @@ have taken effect, and the register bus master should repeat it.
 Revisions
 =========
 
-Release 1.3 delivers two revisions of the block on the same base layers.
-Revision 0 is release 1.2's layout. Revision 1 differs from it in 13 metal
-and via masks (M1 to M7 and V1 to V6) and in three behaviours that the
-interface's section "Revisions" lists: CTRL bit 1 (REFRESH_EAGER), the
-REVISION register at 0x0C, and what a REFRESH_EN clear does to a refresh
-sequence. Its views are in ``build/views/main_revision_1`` and
-``build/views/short_revision_1``, with the same names as revision 0's. The
-ports, pins, outline, LEF, power grid and clock tree are the same, so either
-revision drops into the same place of the chip.
+Release 1.2's layouts are revision 0. The layouts built from the current RTL
+are revision 1, which differs from revision 0 in three behaviours that the
+interface's section "Revisions" lists, CTRL bit 1 (REFRESH_EAGER), the
+REVISION register at 0x0C and what a REFRESH_EN clear does to a refresh
+sequence, and in five faults at the ports that revision 0 has and revision 1
+does not (listed below). Revision 1 is placed and routed anew, with the same
+outlines, pins, macros, power grid and LEF as revision 0, so either revision
+drops into the same place of the chip.
 
 Software tells the revisions apart by reading REVISION at 0x0C. Revision 0
 leaves the address unmapped and reads 0 there, and revision 1 reads 1. Read
@@ -857,12 +856,29 @@ at the defaults it is rare under traffic and does not occur when idle. With
 a longer tRP software can reach it at will. Revision 1 issues no REFA after a
 completed clear and restarts the count at the set.
 
-REFRESH_EAGER costs nothing measurable under the sustained workload. In run
-018 the bench's workload run was repeated on revision 1's main layout with
-CTRL written to 3 right after start-up, in a scratch copy of the bench with
-that one write added, and sign-off's power check read both runs' activity:
+Revision 0 also has these faults, and software can avoid each of them:
 
-.. list-table:: Sustained workload on revision 1, main outline, run 018
+* With an odd WL, write beats can carry another burst's masks or bytes, so
+  marks are left set or cleared wrongly. Program an even WL.
+* An MWR issued in the first two cycles of a controller reset sends a stale
+  register image, which the start-up MRW then writes to the array. Reset the
+  controller only while no aperture write is in flight.
+* A lone write waits as long as reads to other banks keep coming, and a read
+  can wait in the same way behind a write drain that new writes keep up.
+* A tRFC or tREFI of 0 wraps to 65,536 cycles. Program at least 1.
+* At a tREFI within about 50 cycles of the eager condition, a refresh can close
+  a row that the block opened for a request before the request has used it,
+  every interval, so the request never completes. Keep tREFI well above the
+  condition.
+
+REFRESH_EAGER cost nothing measurable under the sustained workload when it
+was measured. In run 018 the bench's workload run was repeated on the main
+layout of revision 1 in metal, which lacked the five mends above, with CTRL
+written to 3 right after start-up, in a scratch copy of the bench with that
+one write added, and sign-off's power check read both runs' activity. The
+measurement was not repeated on the current layout:
+
+.. list-table:: Sustained workload on run 018's metal revision 1, main outline, before the five mends
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -976,13 +992,12 @@ To take a spare into use in a metal-only change:
   generate the test patterns again. The chain's order, length and polarity do
   not change.
 
-Revision 1 took 22 spare cells of each outline this way (plan, section
-"Revision 1 in metal"). Its scripts in ``eco/revision_1/`` are the worked
-example: they find the nets by function, hold every other net's wiring while
-the changed nets are routed, and check that nothing else moved. The spare
-cell table among revision 1's views gives each spare's use, and the spares
-left of each master in each group are printed by ``make spare-cells`` with
-``SPARE_USED`` set to the list of used spares.
+Revision 1 was first made this way on 22 spare cells of each of release
+1.2's outlines (run 018). Its scripts in ``eco/revision_1/``, which run at
+commit 6fbf3a3, are the worked example: they find the nets by function, hold
+every other net's wiring while the changed nets are routed, and check that
+nothing else moved. ``make spare-cells`` with ``SPARE_USED`` set to the list
+of used spares prints the spares left of each master in each group.
 
 
 Hand-off views
@@ -990,9 +1005,7 @@ Hand-off views
 
 ``make views OUTLINE=main`` writes the views of the main outline's final
 layout into ``build/views/main``, and ``OUTLINE=short`` those of the short
-outline into ``build/views/short``. ``make eco`` writes revision 1's views
-of the same names into ``build/views/main_revision_1`` and
-``build/views/short_revision_1``. The targets build the layout first where it
+outline into ``build/views/short``. The targets build the layout first where it
 is missing or out of date, so they also work from a clean checkout. They fail
 when any of these files is missing or empty, or when a view can't be read
 back:
