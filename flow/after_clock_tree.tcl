@@ -236,6 +236,17 @@ write_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals_unrepaired.tsv {rst_n 
 # Save the tree before repair, so that the hold repair can be studied and timed again from it
 write_db $::env(RESULTS_DIR)/4_cts_unrepaired.odb
 
+# Keep the spare flops' masters, which each group's mix fixes. The tree and the chains already reach them, and
+# a scan link from a spare flop to a port was otherwise upsized by the setup repair.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        set_dont_touch [sta::db_inst_to_sta $inst]
+        incr spare_flops
+    }
+}
+puts "spare: $spare_flops spare flops dont_touch before repair"
+
 # Repair setup at the slow corner
 repair_timing_helper -setup
 
