@@ -131,6 +131,24 @@ foreach root $roots {
         lappend tree_ends {*}$ends([$inst getName])
         lappend queue {*}$children([$inst getName])
     }
+    # Leave a chain that joins a dont_touch cell, such as a spare flop, which the removal refuses
+    set fixed 0
+    foreach inst $chain {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[[$other getInst] isDoNotTouch]} {
+                    set fixed 1
+                }
+            }
+        }
+    }
+    if {$fixed} {
+        continue
+    }
     set spare 1
     foreach pin $tree_ends {
         foreach corner {fast slow} {
