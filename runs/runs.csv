@@ -76,3 +76,5 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 019,4f3543a,main,signoff,35.8,,2.9,,0,10535.7,54.20,release run of 1.3 from a clean clone; revision 0 rebuilt byte for byte; SIGNOFF PASS with --release
 019,4f3543a,short,signoff,41.4,,2.8,,0,10543.3,58.07,release run of 1.3 from a clean clone; SIGNOFF PASS with --release; the run went on to revision 1
 019,4f3543a,main_rev1,signoff,34.7,,2.8,,0,10535.7,54.20,release run of 1.3 from a clean clone; SIGNOFF PASS with --release; the short outline's revision 1 was not reached
+020,7620cae,main,final,28.9,0.0,5.0,,,10575.7,54.35,revision 1 with the five port mends from the RTL; flow's own final report after the sign-off extraction's hold ECO; sign-off not run
+020,7620cae,short,final,28.3,0.0,5.0,,,10588.7,58.25,revision 1 with the five port mends from the RTL; flow's own final report after the sign-off extraction's hold ECO; sign-off not run
