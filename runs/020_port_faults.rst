@@ -45,13 +45,26 @@ dont_touch cell.
 ==================================== ================ ================
 Figure (flow's own reports)          Main             Short
 ==================================== ================ ================
-Starting utilization                 50.15%           see check
+Starting utilization                 50.15%           not read
 Setup WNS, final, slow               +28.9 ps         +28.3 ps
 Hold WNS, final, fast                +5.0 ps          +5.0 ps
 Setup and hold on sign-off's         +32.9, -1.9 ps   +40.3, -1.2 ps
 extraction before its hold ECO
 Cells, cell area                     73,690, 10,576   74,017, 10,589
 ==================================== ================ ================
+
+.. image:: images/020_main_routed.png
+   :width: 100%
+   :alt: Main outline routed from the mended RTL (run 020)
+
+.. image:: images/020_short_routed.png
+   :width: 100%
+   :alt: Short outline routed from the mended RTL (run 020)
+
+The flow's final report of the main outline reads::
+
+    report: 6_final setup WNS 28.9 ps, TNS 0.0 ps at slow; hold WNS 5.0 ps, TNS 0.0 ps at fast
+    check_floorplan: utilization: pass (starting 50.15%, placed 52.91%, 62994 synthesized and 74838 placed instances)
 
 The project's floorplan checks pass on both outlines (7 and 8 checks). The sign-off command was not run on
 these layouts, so nothing of revision 1 from the RTL is signed off, and release 1.2 stays the released
