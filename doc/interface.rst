@@ -930,7 +930,9 @@ subchannel owes no REFA and has no refresh sequence running:
   `Refresh`_ describes.
 
 Each refresh then takes the subchannel for at most tRFC + tPRE + tRP + 8
-cycles of every tREFI, 9% with the defaults. With a shorter tREFI the
+cycles of every tREFI, 9% with the defaults. Near the condition a refresh
+leaves only a few tens of cycles of each tREFI, so a request that misses its
+row can wait many intervals, and it still completes. With a shorter tREFI the
 subchannel can refresh back to back and its requests wait without bound, so
 set the bit only with a tREFI that meets the condition.
 
