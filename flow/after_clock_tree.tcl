@@ -5,6 +5,58 @@ source [file join [file dirname [info script]] .. scripts clock_report.tcl]
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
+# Stand each clock port's root buffer beside its pin when the tree builder left it farther than 20 um away, as
+# every other port cell stands. The root buffer is the only cell on the port's net, so the move only trades
+# the wire from the pin for the wire to the tree's first level, which every register of the clock shares. The
+# repairs below see it in place, and the detailed placement after them legalizes it.
+source [file join [file dirname [info script]] scan_walk.tcl]
+proc place_clock_roots {limit_um} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_name $source]]
+            if {$bterm eq "NULL"} {
+                continue
+            }
+            set cells [lsort -unique [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]]
+            if {[llength $cells] != 1} {
+                puts "clock: [$bterm getName] reaches [llength $cells] cells, its root is left where it stands"
+                continue
+            }
+            set inst [lindex $cells 0]
+            set box [$bterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign [centre $inst] x y
+            set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+            if {$distance <= $limit_um} {
+                puts [format "clock: root %s of %s stands %.1f um from its pin" [$inst getName] [$bterm getName] $distance]
+                continue
+            }
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+            set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+            if {[$box xMin] <= [$die xMin]} {
+                set x [$core xMin]
+            } elseif {[$box xMax] >= [$die xMax]} {
+                set x [expr {[$core xMax] - $width}]
+            } elseif {[$box yMin] <= [$die yMin]} {
+                set y [$core yMin]
+            } else {
+                set y [expr {[$core yMax] - $height}]
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            puts [format "clock: root %s of %s moved beside its pin from %.1f um away" [$inst getName] [$bterm getName] $distance]
+        }
+    }
+}
+place_clock_roots 20
+
 # Measure the mean latency of the registers at the fast corner, where the macros' hold time binds. The macro
 # clock pins are still off the tree and have no latency.
 set latencies {}
