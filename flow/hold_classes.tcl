@@ -387,6 +387,14 @@ set instances [get_cells $names]
 if {[llength $instances] != [llength $names] || [llength $names] == 0} {
     error "hold: [llength $instances] of [llength $names] hold buffers found by name"
 }
+# The flow keeps the spare flops dont_touch from the clock tree on, and the repair leaves a buffer in front
+# of a dont_touch cell in place, so the spare flops are released first in this session, which writes no
+# database
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]] && [$inst isDoNotTouch]} {
+        unset_dont_touch [sta::db_inst_to_sta $inst]
+    }
+}
 set before [llength [$block getInsts]]
 remove_buffers $instances
 set removed [expr {$before - [llength [$block getInsts]]}]
