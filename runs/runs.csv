@@ -78,3 +78,5 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 019,4f3543a,main_rev1,signoff,34.7,,2.8,,0,10535.7,54.20,release run of 1.3 from a clean clone; SIGNOFF PASS with --release; the short outline's revision 1 was not reached
 020,7620cae,main,final,28.9,0.0,5.0,,,10575.7,54.35,revision 1 with the five port mends from the RTL; flow's own final report after the sign-off extraction's hold ECO; sign-off not run
 020,7620cae,short,final,28.3,0.0,5.0,,,10588.7,58.25,revision 1 with the five port mends from the RTL; flow's own final report after the sign-off extraction's hold ECO; sign-off not run
+021,8f6bcc5,main,signoff,52.3,,2.6,,0,10590.6,54.41,mended revision 1 RTL; clock root beside its pin; SIGNOFF PASS with --record
+021,8f6bcc5,short,signoff,53.5,,2.9,,0,10588.7,58.25,mended revision 1 RTL; layout as in run 020; SIGNOFF PASS with --record
