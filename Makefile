@@ -9,9 +9,9 @@ SHELL := bash
 LEVEL := $(if $(filter short,$(OUTLINE)),lpddr6_mc_short,lpddr6_mc)
 CONFIG := signoff/$(LEVEL).toml
 
-# Bench: the locked files with the patches of later cases applied in order
+# Bench: the locked files with revision 1's patches applied, then those of tb/patches in name order
 BENCH_DIR := build/bench
-BENCH_PATCHES := eco/revision_1/bench.patch eco/revision_1/refresh_bench.patch $(wildcard tb/patches/*.patch)
+BENCH_PATCHES := eco/revision_1/bench.patch eco/revision_1/refresh_bench.patch $(sort $(wildcard tb/patches/*.patch))
 
 # Stage rules of the team's tools
 include tools/flow.mk
