@@ -638,8 +638,21 @@ because they set which commands you can see on the DFI.
   for its second burst comes after the RD or WR of its first burst (after the
   MWR or aperture read of an aperture request). Commands of other requests to
   the second burst's bank are not ordered by this rule.
-* Requests of different line keys and bank pairs pass each other freely. The
-  scheduler prefers row hits and then the oldest request.
+* Requests of different line keys and bank pairs pass each other freely.
+  Outside the start-up sequence and refresh, a subchannel chooses among the
+  commands that can issue in a cycle in this order: a command of the
+  direction that goes first as described in `Ordering`_, then a RD or WR,
+  then a PRE, MRW, MRL, ACT, aperture read or MWR. Where a read's and a
+  write's command stand at the same place in that order, the read's goes
+  first unless the write queue is draining. Within one direction and place,
+  the oldest request's command goes first.
+* The write queue starts draining when it holds 12 (``QUEUE_LINES`` / 2) good
+  writes of both subchannels together, counted as in the limits table of
+  `Channel rules`_, and stops when it holds 6 (``QUEUE_LINES`` / 4) or fewer.
+* Going first changes only the order. In a cycle in which the direction that
+  goes first has no command that can issue, the other direction still issues
+  one that `Ordering`_ does not hold back, so the subchannel is not left
+  idle.
 
 
 DFI commands
