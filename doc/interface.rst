@@ -612,9 +612,11 @@ such a row before it has been used (see `Refresh`_).
 Reads and writes take turns on each subchannel. Once a subchannel has issued
 64 commands for requests of one direction while a request of the other
 direction waited and that direction issued no RD or WR, the waiting direction
-goes first. Until its next RD or WR, until it has nothing waiting, or for at
-most 1,024 cycles, the other direction then issues no ACT, and no RD, MRL, WR
-or MWR while the waiting direction is held by tRTW or tWTR.
+goes first. A command counts when a request of the other direction waited in
+the cycle before it, with waiting as defined in `Refresh`_. Until its next RD
+or WR, until it has nothing waiting, or for at most 1,024 cycles, the other
+direction then issues no ACT, and no RD, MRL, WR or MWR while the waiting
+direction is held by tRTW or tWTR.
 
 How the block keeps the order
 -----------------------------
