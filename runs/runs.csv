@@ -80,3 +80,5 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 020,7620cae,short,final,28.3,0.0,5.0,,,10588.7,58.25,revision 1 with the five port mends from the RTL; flow's own final report after the sign-off extraction's hold ECO; sign-off not run
 021,8f6bcc5,main,signoff,52.3,,2.6,,0,10590.6,54.41,mended revision 1 RTL; clock root beside its pin; SIGNOFF PASS with --record
 021,8f6bcc5,short,signoff,53.5,,2.9,,0,10588.7,58.25,mended revision 1 RTL; layout as in run 020; SIGNOFF PASS with --record
+022,77b1c9d,main,signoff,52.3,,2.6,,0,10590.6,54.41,release 1.4 from a clean clone; SIGNOFF PASS with --release; final DEF and netlist equal to run 021's
+022,77b1c9d,short,signoff,53.5,,2.9,,0,10588.7,58.25,release 1.4 from a clean clone; SIGNOFF PASS with --release; figures equal to run 021's
