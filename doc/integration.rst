@@ -6,21 +6,19 @@ The block ``lpddr6_mc`` is one channel slice of the LPDDR6 memory controller,
 and the application processor carries four of them, one for each 24-bit
 channel. Each slice sits between the system fabric to its north and the PHY of
 its channel to its south, with the register port and scan on its west edge. It
-is delivered as a hard block in two outlines from one netlist, the main outline
-and the short outline ``lpddr6_mc_short``, which is lower at the north edge.
-The register map and the protocol at every port are specified in *lpddr6_mc
-interface*, and the structure of the block in *lpddr6_mc plan*.
+is delivered as a hard block in two outlines from one netlist, the main
+outline and the short outline ``lpddr6_mc_short``, which is lower at the north
+edge. The register map and the protocol at every port are specified in
+*lpddr6_mc interface*, and the structure of the block in *lpddr6_mc plan*.
 
-This document describes release 1.2, commit bcf38be. Its layouts were built in
-run 015, in which both outlines passed the whole sign-off, and the release run
-(run 016) rebuilt them from a clean clone of the release commit, gave the same
-final netlists and the same figures, and passed the sign-off under its release
-bars. Each table names the run that made it. The outline, pins, macros,
-blockages, straps and bump sites did not change from release 1.0, so their
-tables still name run 011. Release 1.2 added the spare cell groups, stood the
-port cells at their pins, changed the choice of the macro clock taps and added
-a last hold repair on sign-off's own extraction, and with them the clock
-arrival, the timing models and the power.
+This document describes release 1.4, commit 77b1c9d, which is built from the
+revision 1 RTL with its five port mends (see `Revisions`_). Its layouts were
+built in run 021, in which both outlines passed the whole sign-off, and the
+release run (run 022) rebuilt them from a clean clone of the release commit,
+gave the same figures and passed the sign-off under its release bars. Each
+table names the run that made it. The outline, pins, macros, blockages, straps
+and bump sites did not change from release 1.0, so their tables still name
+run 011.
 
 
 Outline
@@ -399,7 +397,7 @@ bench's workload run and ideal supplies at the bump points. Each macro draws
 its Liberty clock energy plus the power that the specification's limits give
 it, so the figures are on the safe side.
 
-.. list-table:: Power on the workload at the typical corner, run 015
+.. list-table:: Power on the workload at the typical corner, run 022
    :header-rows: 1
    :widths: 20 25 25 30
 
@@ -408,15 +406,15 @@ it, so the figures are on the safe side.
      - Macros
      - Mean current at 0.7 V
    * - main
-     - 89.3 mW
+     - 89.4 mW
      - 76.2 mW
      - 128 mA
    * - short
-     - 89.3 mW
+     - 89.5 mW
      - 76.2 mW
      - 128 mA
 
-.. list-table:: Static IR drop from the bump sites down, run 015
+.. list-table:: Static IR drop from the bump sites down, run 022
    :header-rows: 1
    :widths: 12 9 16 33 30
 
@@ -432,9 +430,9 @@ it, so the figures are on the safe side.
      - 0.91% (6.4 mV)
    * - main
      - VSS
-     - 1.61% (11.3 mV)
+     - 1.66% (11.6 mV)
      - macro clock buffer between write buffers 1 and 3
-     - 0.89% (6.2 mV)
+     - 0.84% (5.9 mV)
    * - short
      - VDD
      - 1.78% (12.4 mV)
@@ -442,9 +440,9 @@ it, so the figures are on the safe side.
      - 0.72% (5.1 mV)
    * - short
      - VSS
-     - 1.44% (10.1 mV)
+     - 1.50% (10.5 mV)
      - macro clock buffer between write buffers 1 and 3
-     - 1.06% (7.4 mV)
+     - 1.00% (7.0 mV)
 
 The specification limits the static drop to 2.5% per rail, and that limit is
 shared between the levels, because their drops add. The chip's own drop, from
@@ -491,7 +489,7 @@ routed layout at its slow and fast corners. The mean is taken over all the
 clock's registers. The spread is the latest port register less the earliest,
 and the offset is the largest distance of a port register from the mean.
 
-.. list-table:: Clock arrival at the registers, run 015 (ps)
+.. list-table:: Clock arrival at the registers, run 022 (ps)
    :header-rows: 1
    :widths: 11 12 10 13 24 13 17
 
@@ -505,66 +503,66 @@ and the offset is the largest distance of a port register from the mean.
    * - main
      - ``clk``
      - slow
-     - 241.2
-     - 231.7 to 260.8
-     - 29.1
-     - 19.6
+     - 249.8
+     - 236.6 to 272.5
+     - 35.9
+     - 22.7
    * - main
      - ``clk``
      - fast
-     - 143.9
-     - 137.2 to 160.9
-     - 23.7
-     - 17.0
+     - 157.0
+     - 147.8 to 175.5
+     - 27.7
+     - 18.5
    * - main
      - ``reg_clk``
      - slow
-     - 92.1
-     - 91.7 to 93.1
-     - 1.4
-     - 1.0
-   * - main
-     - ``reg_clk``
-     - fast
-     - 56.1
-     - 55.5 to 57.2
-     - 1.7
+     - 66.2
+     - 65.5 to 66.6
      - 1.1
+     - 0.7
+   * - main
+     - ``reg_clk``
+     - fast
+     - 39.0
+     - 38.3 to 39.5
+     - 1.2
+     - 0.7
    * - short
      - ``clk``
      - slow
-     - 271.7
-     - 259.1 to 292.0
-     - 32.9
-     - 20.3
+     - 259.1
+     - 244.0 to 274.6
+     - 30.6
+     - 15.5
    * - short
      - ``clk``
      - fast
-     - 164.1
-     - 157.0 to 180.1
-     - 23.1
-     - 16.0
+     - 158.2
+     - 147.5 to 171.9
+     - 24.4
+     - 13.7
    * - short
      - ``reg_clk``
      - slow
-     - 66.7
-     - 66.1 to 67.5
-     - 1.4
-     - 0.8
+     - 65.4
+     - 64.9 to 65.9
+     - 1.0
+     - 0.5
    * - short
      - ``reg_clk``
      - fast
-     - 39.3
-     - 38.5 to 40.2
-     - 1.7
-     - 0.9
+     - 38.3
+     - 37.8 to 38.9
+     - 1.1
+     - 0.6
 
-``clk`` has 11,623 registers, the 60 spare flops among them, of which 1,816
-are port registers, and ``reg_clk`` has 82, of which 75 are port registers. The clocks check of the
-sign-off command measures the same offset in its own timing run and holds it
-to 56.25 ps (5% of the period). In run 015 it gave 22.4 ps at the slow corner
-and 20.0 ps at the fast corner in the main outline, and 19.5 ps and 16.5 ps in
-the short one.
+``clk`` has 11,689 registers, the 60 spare flops among them, of which 1,816
+are port registers, and ``reg_clk`` has 82, of which 75 are port registers.
+The clocks check of the sign-off command measures the same offset in its own
+timing run and holds it to 56.25 ps (5% of the period). In run 022 it gave
+22.5 ps at the slow corner and 18.5 ps at the fast corner in the main outline,
+and 15.1 ps and 13.3 ps in the short one.
 
 Balance your clock to the block's registers, not to the ``clk`` pin. The
 hand-off Liberty gives the insertion delay of each clock as
@@ -714,9 +712,9 @@ Scan
 ====
 
 The block has 16 scan chains of mux-D flops, one clock domain a chain, which
-hold all 11,643 flops of the block and the 62 spare flops.
+hold all 11,709 flops of the block and the 62 spare flops.
 
-.. list-table:: Scan chains of both outlines, run 015
+.. list-table:: Scan chains of both outlines, run 022
    :header-rows: 1
    :widths: 24 16 20 40
 
@@ -724,13 +722,13 @@ hold all 11,643 flops of the block and the 62 spare flops.
      - Clock
      - Flops in each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 6 and 8 to 13
+   * - 1, 2, 4 to 6, 8 to 10 and 12 to 14
      - ``clk``
-     - 775
+     - 779
      - inverted
-   * - 7 and 14
+   * - 0, 3, 7 and 11
      - ``clk``
-     - 774
+     - 780
      - not inverted
    * - 15
      - ``reg_clk``
@@ -763,7 +761,7 @@ the values in the table.
      - 1
      - loading and unloading the chains
 
-A full load takes 775 shift cycles, or 7.75 us at 100 MHz. ``scan_en`` is
+A full load takes 780 shift cycles, or 7.80 us at 100 MHz. ``scan_en`` is
 also the test enable of every clock gate. ``scan_mode`` = 1 bypasses the reset
 synchronizers and takes both resets straight from their pins, so the tester
 controls every reset. Other combinations, such as the capture cycles of a test
@@ -772,7 +770,7 @@ program, were not timed.
 The chains are stitched by location after placement and ordered again by
 clock leaf after the clock tree, so each outline has chains of its own, and
 the order of the flops differs between the outlines. A chain keeps its flops
-and its ports through the second ordering. In run 015 the scan shift check
+and its ports through the second ordering. In run 022 the scan shift check
 simulated all 16 chains on each outline's final netlist, and both outlines
 gave the lengths and polarities in the table. Take each chain's order from the
 netlist of the outline you use.
@@ -830,14 +828,14 @@ have taken effect, and the register bus master should repeat it.
 Revisions
 =========
 
-Release 1.2's layouts are revision 0. The layouts built from the current RTL
-are revision 1, which differs from revision 0 in three behaviours that the
-interface's section "Revisions" lists, CTRL bit 1 (REFRESH_EAGER), the
-REVISION register at 0x0C and what a REFRESH_EN clear does to a refresh
-sequence, and in five faults at the ports that revision 0 has and revision 1
-does not (listed below). Revision 1 is placed and routed anew, with the same
-outlines, pins, macros, power grid and LEF as revision 0, so either revision
-drops into the same place of the chip.
+Release 1.2's layouts are revision 0 and release 1.4's are revision 1, which
+differs from revision 0 in three behaviours that the interface's section
+"Revisions" lists, CTRL bit 1 (REFRESH_EAGER), the REVISION register at 0x0C
+and what a REFRESH_EN clear does to a refresh sequence, and in five faults at
+the ports that revision 0 has and revision 1 does not (listed below).
+Revision 1 is placed and routed anew, with the same outlines, pins, macros,
+power grid and LEF as revision 0, so either revision drops into the same place
+of the chip.
 
 Software tells the revisions apart by reading REVISION at 0x0C. Revision 0
 leaves the address unmapped and reads 0 there, and revision 1 reads 1. Read
@@ -866,19 +864,20 @@ Revision 0 also has these faults, and software can avoid each of them:
 * A lone write waits as long as reads to other banks keep coming, and a read
   can wait in the same way behind a write drain that new writes keep up.
 * A tRFC or tREFI of 0 wraps to 65,536 cycles. Program at least 1.
-* At a tREFI within about 50 cycles of the eager condition, a refresh can close
-  a row that the block opened for a request before the request has used it,
-  every interval, so the request never completes. Keep tREFI well above the
-  condition.
+* At a tREFI within about 50 cycles of the eager condition, a refresh can
+  close a row that the block opened for a request before the request has used
+  it, every interval, so the request never completes. Keep tREFI well above
+  the condition.
 
 REFRESH_EAGER cost nothing measurable under the sustained workload when it
 was measured. In run 018 the bench's workload run was repeated on the main
 layout of revision 1 in metal, which lacked the five mends above, with CTRL
 written to 3 right after start-up, in a scratch copy of the bench with that
 one write added, and sign-off's power check read both runs' activity. The
-measurement was not repeated on the current layout:
+measurement was not repeated on release 1.4's layouts:
 
-.. list-table:: Sustained workload on run 018's metal revision 1, main outline, before the five mends
+.. list-table:: Sustained workload on run 018's metal revision 1, main
+   outline, before the five mends
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -951,13 +950,13 @@ cells and the pitch.
      - 1 each
      - hold the unused inputs, and give a fix either constant
 
-The group nearest the register port's registers (group 10 in the main
-outline, group 00 in the short one) also holds two ``SDFHx1`` on ``reg_clk``. The groups stand on a grid of 10 columns and 3 rows, 36.6 um
-apart along the edges and 24.4 um (main) or 22.8 um (short) across, moved
-aside where a macro, a channel or the pin edges are in the way. Every
-standard cell of either outline has a spare cell within 40 um, along x plus
-along y. The groups hold 512 cells and 61.1 um2, 0.58% of the standard-cell
-area.
+The group nearest the register port's registers (group 00 in both outlines)
+also holds two ``SDFHx1`` on ``reg_clk``. The groups stand on a grid of 10
+columns and 3 rows, 36.6 um apart along the edges and 24.4 um (main) or
+22.8 um (short) across, moved aside where a macro, a channel or the pin edges
+are in the way. Every standard cell of either outline has a spare cell within
+40 um, along x plus along y. The groups hold 512 cells and 61.1 um2, 0.58% of
+the standard-cell area.
 
 ``lpddr6_mc_spare_cells.csv`` among the hand-off views lists every spare cell
 of the outline with its master, group and place, and for each flop its clock
@@ -1005,9 +1004,9 @@ Hand-off views
 
 ``make views OUTLINE=main`` writes the views of the main outline's final
 layout into ``build/views/main``, and ``OUTLINE=short`` those of the short
-outline into ``build/views/short``. The targets build the layout first where it
-is missing or out of date, so they also work from a clean checkout. They fail
-when any of these files is missing or empty, or when a view can't be read
+outline into ``build/views/short``. The targets build the layout first where
+it is missing or out of date, so they also work from a clean checkout. They
+fail when any of these files is missing or empty, or when a view can't be read
 back:
 
 .. list-table::
@@ -1054,10 +1053,10 @@ The installed OpenROAD (26Q2) can't read ``lpddr6_mc.odb`` and stops with
 database version. Read the DEF in any other flow, together with the kit's LEF
 files and those of the SRAM macros.
 
-The standard cells of the final layout are LVT, apart from 1.4% SLVT cells in
-the main outline (1,030 of 73,512) and 1.6% in the short one (1,167 of
-73,734), and the RVT delay cells of the hold repair and of the spare groups
-(1,465 and 1,527, of which 90 are spares in each). Tap and filler cells are
+The standard cells of the final layout are LVT, apart from 2.6% SLVT cells in
+the main outline (1,921 of 73,949) and 2.6% in the short one (1,893 of
+74,017), and the RVT delay cells of the hold repair and of the spare groups
+(1,857 and 1,561, of which 90 are spares in each). Tap and filler cells are
 not counted.
 
 The SDC files give every port budget against the routed clock tree, with each
@@ -1085,7 +1084,7 @@ when a Liberty file lacks the cell or one of the two arcs. The logs are
 ``read_lef.log``, ``read_slow.log`` and ``read_fast.log`` in the views folder.
 To read views in another folder, run ``make views-read VIEWS_DIR=path``.
 
-.. list-table:: Views read back, main outline, run 015
+.. list-table:: Views read back, main outline, run 022
    :header-rows: 1
    :widths: 30 70
 
@@ -1110,15 +1109,15 @@ To read views in another folder, run ``make views-read VIEWS_DIR=path``.
      - 751 setup, 747 hold, 1,394 clock to output, and 2 each of minimum
        pulse width, minimum period, minimum and maximum clock tree path
    * - ``axi_awvalid``, slow
-     - setup 48.51 ps, hold 176.26 ps
+     - setup 120.44 ps, hold 119.80 ps
    * - ``clk`` to ``axi_awready``, slow
-     - 426.26 ps early, 481.79 ps late
+     - 480.67 ps early, 555.17 ps late
    * - ``axi_awvalid``, fast
-     - setup 18.13 ps, hold 107.99 ps
+     - setup 43.05 ps, hold 92.46 ps
    * - ``clk`` to ``axi_awready``, fast
-     - 251.99 ps early, 285.71 ps late
+     - 285.31 ps early, 335.93 ps late
 
-.. list-table:: Views read back, short outline, run 015
+.. list-table:: Views read back, short outline, run 022
    :header-rows: 1
    :widths: 30 70
 
@@ -1143,13 +1142,13 @@ To read views in another folder, run ``make views-read VIEWS_DIR=path``.
      - 751 setup, 747 hold, 1,394 clock to output, and 2 each of minimum
        pulse width, minimum period, minimum and maximum clock tree path
    * - ``axi_awvalid``, slow
-     - setup 83.20 ps, hold 121.97 ps
+     - setup 128.83 ps, hold 152.55 ps
    * - ``clk`` to ``axi_awready``, slow
-     - 494.78 ps early, 604.02 ps late
+     - 474.33 ps early, 533.60 ps late
    * - ``axi_awvalid``, fast
-     - setup 22.97 ps, hold 94.49 ps
+     - setup 60.77 ps, hold 111.16 ps
    * - ``clk`` to ``axi_awready``, fast
-     - 283.88 ps early, 333.97 ps late
+     - 283.46 ps early, 317.81 ps late
 
 The 20 pins without an arc are the same in both outlines and both models.
 
@@ -1188,14 +1187,15 @@ than the block's constraints do. They cover only the ``func`` mode.
 The SRAM macros stand in the GDS as empty cells under their own names
 (``fakeregfile_64x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``), and
 the chip's GDS must supply their layouts. The kit's RC rules hold one
-extraction model, so the one SPEF serves both corners. That SPEF is the
-flow's extraction. Sign-off's own extraction of the same DEF reads most hold
-ends within 2 ps of it, but some ends behind the clock gate ``u_return_gate``
-up to 10.7 ps worse (run 015), and the block's last hold repair used sign-off's
-parasitics. Time hold across the boundary on your own extraction of the
-block's DEF, or allow that much at those registers.
+extraction model, so the one SPEF serves both corners. That SPEF is the flow's
+extraction. Sign-off's own extraction of the same DEF reads most hold ends
+within 2 ps of it, but some ends behind the clock gate ``u_return_gate`` up to
+10.7 ps worse, as measured on release 1.2's layout in run 015 and not repeated
+on release 1.4's, and the block's last hold repair used sign-off's parasitics.
+Time hold across the boundary on your own extraction of the block's DEF, or
+allow that much at those registers.
 
-The kit has no LVS deck, so the sign-off traced the GDS's metal and vias to the
-cells' pins, with the SRAMs as black boxes with their LEF pins. Its DRC deck
-ran on 60 of each die's 296 windows in run 015. Check the merged chip GDS with
-your own decks.
+The kit has no LVS deck, so the sign-off traced the GDS's metal and vias to
+the cells' pins, with the SRAMs as black boxes with their LEF pins. Its DRC
+deck ran on 60 of each die's 296 windows in run 022. Check the merged chip GDS
+with your own decks.
