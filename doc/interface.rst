@@ -616,7 +616,8 @@ goes first. A command counts when a request of the other direction waited in
 the cycle before it, with waiting as defined in `Refresh`_. Until its next RD
 or WR, until it has nothing waiting, or for at most 1,024 cycles, the other
 direction then issues no ACT, and no RD, MRL, WR or MWR while the waiting
-direction is held by tRTW or tWTR.
+direction is held by tRTW or tWTR. In the lead before a refresh, and while a
+refresh waits, unused rows go first instead, as `Refresh`_ describes.
 
 How the block keeps the order
 -----------------------------
@@ -641,8 +642,9 @@ because they set which commands you can see on the DFI.
   MWR or aperture read of an aperture request). Commands of other requests to
   the second burst's bank are not ordered by this rule.
 * Requests of different line keys and bank pairs pass each other freely.
-  Outside the start-up sequence and refresh, a subchannel chooses among the
-  commands that can issue in a cycle in this order: a command of the
+  Outside the start-up sequence and refresh, and where the lead before a
+  refresh does not rule otherwise (see `Refresh`_), a subchannel chooses among
+  the commands that can issue in a cycle in this order: a command of the
   direction that goes first as described in `Ordering`_, then a RD or WR,
   then a PRE, MRW, MRL, ACT, aperture read or MWR. Where a read's and a
   write's command stand at the same place in that order, the read's goes
@@ -906,10 +908,26 @@ request never waits. Under traffic the REFA is put off, and a REFA is forced
 each time four are owed. A refresh never closes a row that the block opened
 for a request before one request has used it. From the cycle in which a
 refresh is wanted, the subchannel opens no row and issues only the RD or WR of
-such rows, and it decides to refresh once each of them has had one. No row is
-opened in the last tRCD + 4 cycles before a REFA falls due that will be wanted
-at once, so a row opened earlier has normally had its RD or WR by then. A
-refresh goes out as PREA, then REFA once every bank allows it. From the cycle in which the block decides to
+such rows, and it decides to refresh once each of them has had one.
+
+While REFRESH_EN is 1, each REFA has a lead of
+tRCD + tRTW + WL + tWTR + 2 × RL + 48 cycles before it falls due (111 with the
+defaults), in which the subchannel serves unused rows, the rows opened for
+requests that no request has used yet, ahead of everything else:
+
+* While an unused row exists, the subchannel issues no command but the RD or
+  WR of unused rows and the ACTs that the next rule allows. It issues no RD
+  while a row opened for a write is unused, and no WR while the only unused
+  rows were opened for reads.
+* It opens a row only while no row opened for the other direction is unused,
+  and only when the request's direction could issue its RD or WR at once. For
+  a read, the RD and MRL in flight and the unused rows opened for reads must
+  number at most 5 together. It opens no row in the last tRCD + 4 cycles.
+
+Every row opened for a request has therefore had its RD or WR by the time the
+REFA falls due, so a refresh that is wanted then does not wait for one.
+
+A refresh goes out as PREA, then REFA once every bank allows it. From the cycle in which the block decides to
 refresh until tRFC after the REFA, no other command goes to the subchannel.
 This is the refresh sequence. Once the decision is taken, the sequence runs to
 its end whatever the registers hold, except that revision 1 leaves its REFA
@@ -921,8 +939,8 @@ Eager refresh
 
 Revision 1 adds CTRL bit 1, REFRESH_EAGER (see `Revisions`_). While it and
 REFRESH_EN are both 1, a subchannel decides to refresh as soon as one REFA is
-owed, whether or not requests wait. While it is 0 the block refreshes as
-described above, exactly as revision 0 does.
+owed, whether or not requests wait. While it is 0 the block decides when to
+refresh as `Refresh`_ describes.
 
 The bounds below use tPRE, the longest wait for PREA after the last other
 command to the subchannel::
@@ -940,9 +958,7 @@ subchannel owes no REFA and has no refresh sequence running:
 
 * The subchannel owes at most one REFA.
 * Every REFA goes out at most tPRE + tRP + 8 cycles after it falls due, which
-  is 62 cycles with the defaults, unless a row opened for a request has not
-  had its RD or WR when the REFA falls due. The refresh then waits for it, as
-  `Refresh`_ describes.
+  is 62 cycles with the defaults.
 
 Each refresh then takes the subchannel for at most tRFC + tPRE + tRP + 8
 cycles of every tREFI, 9% with the defaults. Near the condition a refresh

@@ -420,8 +420,6 @@ class RefreshMonitor:
         self.owed = 0
         self.dues = deque()
         self.last_refa = None
-        self.held_until = None
-        self.put_off = False
         self.eager_since = None
         self.settled_since = None
         self.refreshes = []
@@ -491,24 +489,13 @@ class RefreshMonitor:
             self.violations.append(f"cycle {cycle}: REFA {-self.owed} ahead of the schedule")
 
         # Check the wait once settled, and the drain spacing before that
-        # A wait for unused rows puts its sequence off, and the sequences after it start no earlier than the
-        # end of the one before, so both bounds count from the latest of these.
-        held = self.held_until
-        self.held_until = None
-        start = due
-        if due is not None and held is not None:
-            start = max(due, held)
-        if due is not None and self.put_off and self.last_refa is not None:
-            start = max(start, self.last_refa + timing.tRFC)
-        self.put_off = start != due
+        # A wait for unused rows counts against both bounds, since every row is used by the time its REFA falls due.
         if self.eager and self.settled_since is not None:
-            if start is not None and cycle - start > refresh_wait_bound(timing):
+            if due is not None and cycle - due > refresh_wait_bound(timing):
                 self.violations.append(f"cycle {cycle}: REFA due in cycle {due} waited "
                                        f"{cycle - due} cycles")
         elif self.eager:
             since = self.eager_since
-            if held is not None:
-                since = max(since, held)
             if self.last_refa is not None:
                 since = max(since, self.last_refa)
             if cycle - since > refresh_span(timing):
@@ -570,8 +557,6 @@ class SubchannelRefresh:
         if wanted and rows_unused:
             self.holds.append(cycle)
         elif wanted:
-            if self.holds and self.holds[-1] == cycle - 1:
-                self.monitor.held_until = cycle
             wait = precharge_wait(timing) if self.prea_wait is None else self.prea_wait(cycle)
             if not 0 <= wait <= precharge_wait(timing):
                 raise ValueError(f"a PREA wait of {wait} cycles is over tPRE")

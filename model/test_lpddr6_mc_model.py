@@ -533,19 +533,34 @@ def test_refresh_waits_for_unused_rows():
     registers = RegisterFile(1)
     registers.write(REG_CTRL, 0x3)
     registers.write(REG_TIMING3, timing3(250, 312))
-    refresh = SubchannelRefresh(registers, start=START)
+    refresh = SubchannelRefresh(registers, start=START, prea_wait=lambda cycle: 0)
 
-    # Open a row for a request shortly before each due cycle and use it up to 40 cycles later
+    # Open a row for a request shortly before each due cycle and use it up to 20 cycles after it
     def rows_unused(cycle):
         offset = (cycle - START) % 312
-        return offset >= 312 - 2 or offset < rng.randint(0, 40)
+        return offset >= 312 - 2 or offset < rng.randint(0, 20)
 
     monitor = refresh.run(START + 40 * 312, waiting=True, rows_unused=rows_unused)
     assert monitor.violations == []
     assert refresh.holds
     assert not set(refresh.decisions) & set(refresh.holds)
     assert monitor.most_owed == 1
-    assert max(monitor.waits()) > refresh_wait_bound(registers.timing)
+    assert max(monitor.waits()) <= refresh_wait_bound(registers.timing)
+
+
+def test_wait_for_unused_rows_counts_against_the_eager_bound():
+    registers = RegisterFile(1)
+    registers.write(REG_CTRL, 0x3)
+    registers.write(REG_TIMING3, timing3(250, 312))
+    refresh = SubchannelRefresh(registers, start=START)
+
+    # Leave a row unused for 10 cycles after each due cycle, with the longest PREA wait
+    def rows_unused(cycle):
+        return (cycle - START) % 312 < 10
+
+    monitor = refresh.run(START + 10 * 312, waiting=True, rows_unused=rows_unused)
+    assert refresh.holds
+    assert any("waited 72 cycles" in violation for violation in monitor.violations)
 
 
 def test_eager_refresh_with_random_traffic():

@@ -169,13 +169,18 @@ module bank_scheduler
 
   // Summarize bank readiness for the entries
   // The first vector answers for steps that use the open row or loaded tag (data, ACT, aperture), the second
-  // for steps that replace them (PRE, MRL, MRW). While a refresh waits for unused rows, only the data commands
-  // of those rows stay ready.
+  // for steps that replace them (PRE, MRL, MRW). While a refresh waits for unused rows, and in the lead before
+  // a refresh while a row is unused, only the data commands of those rows stay ready.
   logic [1:0]  refresh_hold;
   logic [1:0]  refresh_hold_open;
+  logic [1:0]  refresh_lead;
+  logic [1:0]  refresh_lead_ready;
+  logic [1:0]  rows_unused;
+  logic [1:0]  guard;
   logic [31:0] hold_banks;
 
-  assign hold_banks = {{16{refresh_hold[1]}}, {16{refresh_hold[0]}}};
+  assign guard = refresh_lead_ready & rows_unused;
+  assign hold_banks = {{16{refresh_hold[1] | guard[1]}}, {16{refresh_hold[0] | guard[0]}}};
   assign bank_ready_a = next_ok & ((open & marks_valid & (held | ~hold_banks)) | (~open & ~load_pending & ~hold_banks));
   assign bank_ready_b = ~held & ~hold_banks & ((open & pre_ok) | (~open & next_ok & ~load_pending));
 
@@ -187,14 +192,37 @@ module bank_scheduler
   logic [1:0][3:0] refresh_bank;
   logic [1:0]      precharge_all_ok;
   logic [1:0]      refresh_ok;
-  logic [1:0]      rows_unused;
+  logic [1:0]      unused_read;
+  logic [1:0]      unused_write;
+  logic [1:0]      unused_before;
+  logic [1:0][4:0] unused_reads;
+  logic [31:0]     opened_by_write;
+
+  // Note which queue opened each row
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 32; bank++) begin
+      if (issue[bank / 16].command == CMD_ACT && issue[bank / 16].bank == 4'(bank % 16)) begin
+        opened_by_write[bank] <= issue[bank / 16].from_write;
+      end
+    end
+  end
 
   // Count an ACT in the DFI register as an unused row, since the tracker shows it a cycle later
   for (genvar side = 0; side < 2; side++) begin : g_all_banks
+    logic [15:0] unused;
+
+    assign unused = open[16 * side +: 16] & held[16 * side +: 16];
     assign precharge_all_ok[side] = &((open[16 * side +: 16] & pre_ok[16 * side +: 16])
                                      | (~open[16 * side +: 16] & next_ok[16 * side +: 16]));
     assign refresh_ok[side] = &(~open[16 * side +: 16] & next_ok[16 * side +: 16]);
-    assign rows_unused[side] = |(open[16 * side +: 16] & held[16 * side +: 16]) || issue[side].command == CMD_ACT;
+    assign unused_write[side] = |(unused & opened_by_write[16 * side +: 16])
+                             || (issue[side].command == CMD_ACT && issue[side].from_write);
+    assign unused_read[side] = |(unused & ~opened_by_write[16 * side +: 16])
+                            || (issue[side].command == CMD_ACT && !issue[side].from_write);
+    assign rows_unused[side] = unused_read[side] | unused_write[side];
+    assign unused_before[side] = |unused;
+    assign unused_reads[side] = 5'($countones(unused & ~opened_by_write[16 * side +: 16]))
+                              + 5'(issue[side].command == CMD_ACT && !issue[side].from_write);
   end
 
   refresh_control u_refresh_control (
@@ -213,6 +241,8 @@ module bank_scheduler
     .block             (block),
     .hold              (refresh_hold),
     .hold_open         (refresh_hold_open),
+    .lead              (refresh_lead),
+    .lead_ready        (refresh_lead_ready),
     .request           (refresh_request),
     .request_command   (refresh_command),
     .request_bank      (refresh_bank),
@@ -331,6 +361,10 @@ module bank_scheduler
   // While a favoured direction waits out its turnaround, the other direction's data-slot commands are
   // held back, since each of them would start the turnaround again. The other direction's ACTs are held
   // back for the whole favour, so that they cannot reopen a bank that the favoured request has closed.
+  // Around a refresh the unused rows go first instead. Their WRs go before their RDs, and the other direction
+  // issues nothing meanwhile, so that each of them waits for at most one turnaround. In the lead a row is opened
+  // only while no row of the other direction is unused and its direction could issue at once, so that only the
+  // data commands of its own direction's new rows can go before its own.
   logic [1:0] data_slot;
   logic [1:0] favour_read;
   logic [1:0] favour_write;
@@ -341,29 +375,52 @@ module bank_scheduler
     logic mrl_allow;
     logic hold_reads;
     logic hold_writes;
+    logic near_refresh;
+    logic reads_wait;
+    logic writes_wait;
+    logic read_open_ok;
+    logic write_open_ok;
+    logic just_opened;
 
     assign data_slot[side] = phase != 1'(side);
     assign open_slot = !block[side];
     assign read_credit = reads_in_flight[side] < READS_IN_FLIGHT;
     assign mrl_allow = open_slot & data_slot[side] & read_ok[side] & read_credit & mrl_ok[side];
-    assign hold_reads = favour_write[side] & ~write_ok[side];
-    assign hold_writes = favour_read[side] & ~read_ok[side];
+    assign near_refresh = refresh_lead[side] | refresh_hold[side];
+    assign hold_reads = favour_write[side] & ~write_ok[side] & ~(near_refresh & rows_unused[side]);
+    assign hold_writes = favour_read[side] & ~read_ok[side] & ~(near_refresh & rows_unused[side]);
+    assign reads_wait = near_refresh & unused_write[side];
+    assign writes_wait = near_refresh & unused_read[side] & ~unused_write[side];
 
-    assign read_allow[side][STEP_DATA] = open_slot & data_slot[side] & read_ok[side] & read_credit & ~hold_reads;
-    assign read_allow[side][STEP_PRE] = open_slot;
+    // Open a row in the lead only if its RD or WR can follow it without a wait
+    // The command in the DFI register is not yet in the timers or the count of reads in flight, and each unused
+    // read row will take a place in that count. The entries see the first unused row a cycle after its ACT, so
+    // nothing issues in that cycle.
+    assign read_open_ok = ~refresh_lead[side]
+                        | (~unused_write[side] & read_ok[side] & ~(issue[side].command inside {CMD_WR, CMD_MWR})
+                           & {1'b0, reads_in_flight[side]} + 5'(last_read[side]) + unused_reads[side] < 5'd6);
+    assign write_open_ok = ~refresh_lead[side]
+                         | (~unused_read[side] & write_ok[side] & ~(issue[side].command inside {CMD_RD, CMD_MRL}));
+    assign just_opened = refresh_lead[side] && issue[side].command == CMD_ACT && !unused_before[side];
+
+    assign read_allow[side][STEP_DATA] = open_slot & data_slot[side] & read_ok[side] & read_credit & ~hold_reads & ~reads_wait
+                                         & ~just_opened;
+    assign read_allow[side][STEP_PRE] = open_slot & ~just_opened;
     assign read_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~refresh_hold[side] & ~refresh_hold_open[side]
-                                         & ~favour_write[side];
-    assign read_allow[side][STEP_MRL] = mrl_allow & ~hold_reads;
-    assign read_allow[side][STEP_MRW] = open_slot;
-    assign read_allow[side][STEP_APER] = open_slot & ~data_slot[side] & image_ok;
+                                         & read_open_ok & ~favour_write[side];
+    assign read_allow[side][STEP_MRL] = mrl_allow & ~hold_reads & ~reads_wait & ~just_opened;
+    assign read_allow[side][STEP_MRW] = open_slot & ~just_opened;
+    assign read_allow[side][STEP_APER] = open_slot & ~data_slot[side] & image_ok & ~just_opened;
 
-    assign write_allow[side][STEP_DATA] = open_slot & data_slot[side] & write_ok[side] & ~hold_writes;
+    assign write_allow[side][STEP_DATA] = open_slot & data_slot[side] & write_ok[side] & ~hold_writes & ~writes_wait
+                                          & ~just_opened;
     assign write_allow[side][STEP_PRE] = read_allow[side][STEP_PRE];
     assign write_allow[side][STEP_ACT] = open_slot & ~data_slot[side] & act_ok[side] & op_ok & ~refresh_hold[side] & ~refresh_hold_open[side]
-                                          & ~favour_read[side];
-    assign write_allow[side][STEP_MRL] = mrl_allow;
+                                          & write_open_ok & ~favour_read[side];
+    assign write_allow[side][STEP_MRL] = mrl_allow & ~reads_wait & ~just_opened;
     assign write_allow[side][STEP_MRW] = read_allow[side][STEP_MRW];
-    assign write_allow[side][STEP_APER] = open_slot & data_slot[side] & write_ok[side] & mwr_ok & ~hold_writes;
+    assign write_allow[side][STEP_APER] = open_slot & data_slot[side] & write_ok[side] & mwr_ok & ~hold_writes & ~writes_wait
+                                          & ~just_opened;
   end
 
   // Drain writes in batches

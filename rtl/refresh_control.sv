@@ -22,6 +22,8 @@ module refresh_control
   output logic [1:0]      block,
   output logic [1:0]      hold,
   output logic [1:0]      hold_open,
+  output logic [1:0]      lead,
+  output logic [1:0]      lead_ready,
   output logic [1:0]      request,
   output logic [1:0][3:0] request_command,
   output logic [1:0][3:0] request_bank,
@@ -68,6 +70,14 @@ module refresh_control
 
   assign interval_changed = interval != timing.t_refi;
 
+  // Size the lead before a REFA
+  logic [15:0] drain_lead;
+
+  always_ff @(posedge clk) begin
+    drain_lead <= 16'(timing.t_rcd) + 16'(timing.t_rtw) + 16'(timing.write_latency) + 16'(timing.t_wtr)
+                + {7'd0, timing.read_latency, 1'b0} + 16'd48;
+  end
+
   // Count a zero field as one cycle, so that its load does not wrap
   function automatic logic [15:0] less_one(input logic [15:0] value);
     return value == 16'd0 ? 16'd0 : value - 16'd1;
@@ -107,20 +117,35 @@ module refresh_control
       end
     end
 
-    // Hold back ACTs also in the last tRCD + 4 cycles before a REFA falls due that will be wanted at once
+    // Hold back ACTs also in the last tRCD + 4 cycles before a REFA falls due
     // A row opened then could not have its RD or WR before the decision, so the refresh would wait for it beyond
-    // its bound. A row opened earlier has had its data command by the time the REFA falls due.
+    // its bound. The hold does not depend on whether the REFA will be wanted, because a register write can
+    // change that inside the window.
     logic [15:0] open_lead;
-    logic        wanted_at_due;
+    logic        counting;
 
     assign open_lead = 16'(timing.t_rcd) + 16'd4;
-    assign wanted_at_due = refresh_eager || owed + 4'd1 >= URGENT;
+    assign counting = refresh_enable && started && !interval_changed;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         hold_open[side] <= 1'b0;
       end else begin
-        hold_open[side] <= refresh_enable && started && !interval_changed && until_due <= open_lead && wanted_at_due;
+        hold_open[side] <= counting && until_due <= open_lead;
+      end
+    end
+
+    // Mark the lead before each REFA, in which the scheduler serves unused rows first
+    // The lead covers the longest wait of the rows still unused when it starts: tRCD and tRTW for their WRs, then
+    // WL + 2 + tWTR and two returns of eight reads for their RDs, with two cycles for each of 16 banks. The entry
+    // readiness flops act a cycle after the pick, so they get the lead a cycle early.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lead[side] <= 1'b0;
+        lead_ready[side] <= 1'b0;
+      end else begin
+        lead[side] <= counting && until_due <= drain_lead;
+        lead_ready[side] <= counting && until_due <= drain_lead + 16'd1;
       end
     end
 
