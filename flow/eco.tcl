@@ -278,10 +278,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach end $hold_ends {
         set pin [lindex $end 0]
         set cells 0
+
+        # Release a spare flop while its input gets delay cells, since dont_touch also refuses a new net on its
+        # pins, and keep it afterwards
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set kept [$inst isDoNotTouch]
+        if {$kept} {
+            unset_dont_touch [sta::db_inst_to_sta $inst]
+        }
         while {$cells < $chain_limit && [endpoint_slack $pin fast min] < $hold_margin} {
             insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name eco_hold \
                 -net_name eco_hold_net
             incr cells
+        }
+        if {$kept} {
+            set_dont_touch [sta::db_inst_to_sta $inst]
         }
         incr added $cells
         puts [format "eco: %d %s in front of %s, %.1f ps before routing" $cells $delay_cell \
