@@ -9,9 +9,12 @@ SHELL := bash
 LEVEL := $(if $(filter short,$(OUTLINE)),lpddr6_mc_short,lpddr6_mc)
 CONFIG := signoff/$(LEVEL).toml
 
-# Bench: the locked files with revision 1's patches applied, then those of tb/patches in name order
+# Bench: the locked files with revision 1's patches applied, then those of tb/patches in the order listed
 BENCH_DIR := build/bench
-BENCH_PATCHES := eco/revision_1/bench.patch eco/revision_1/refresh_bench.patch $(sort $(wildcard tb/patches/*.patch))
+BENCH_PATCHES := eco/revision_1/bench.patch eco/revision_1/refresh_bench.patch \
+	$(addprefix tb/patches/,port_faults.patch precharge_wait.patch reset_outputs_high.patch uninlined_functions.patch \
+	write_read_choice.patch writes_oldest_first_and_line_key_chains.patch zeroing_waits_and_timer_loads.patch \
+	timing_write_old_rules.patch eager_refresh_unused_rows.patch)
 
 # Stage rules of the team's tools
 include tools/flow.mk
