@@ -862,7 +862,10 @@ Revision 0 also has these faults, and software can avoid each of them:
   register image, which the start-up MRW then writes to the array. Reset the
   controller only while no aperture write is in flight.
 * A lone write waits as long as reads to other banks keep coming, and a read
-  can wait in the same way behind a write drain that new writes keep up.
+  can wait in the same way behind a write drain that new writes keep up. The
+  write response comes before the write leaves its queue, so stop issuing
+  reads until STATUS bit 2 (write queue empty) reads 1, and stop issuing
+  writes until a waiting read has had its data.
 * A tRFC or tREFI of 0 wraps to 65,536 cycles. Program at least 1.
 * At a tREFI within about 50 cycles of the eager condition, a refresh can
   close a row that the block opened for a request before the request has used
