@@ -84,3 +84,6 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 022,77b1c9d,short,signoff,53.5,,2.9,,0,10588.7,58.25,release 1.4 from a clean clone; SIGNOFF PASS with --release; figures equal to run 021's
 023,593b263,rtl,bench,,,,,,,,read and write choice checked at the DFI; bench 12 pass; coverage 99.8% and 99.6%; mutants 30 of 30 and 20 of 20 (96 and 99 caught); not laid out
 024,ae61ef0,rtl,bench,,,,,,,,cases for mutant draws 2 and 3: draw 2 27 of 30 and 18 of 20 (bench of 2c48045); draw 3 29 of 30 and 18 of 20; default 30 of 30 and 20 of 20; CI 12 of 12 in 766 s; not laid out
+025,7d7f77f,main,signoff,49.6,,2.6,,0,10640.4,54.60,lead before each REFA; spare flop released for ECO delay cells; SIGNOFF PASS with --record; mutants 29 of 30 and 20 of 20
+025,7d7f77f,short,signoff,38.5,,2.4,,0,10657.0,58.53,lead before each REFA; flow clock check fails (port register 31.0 ps from mean at SS against 30); SIGNOFF PASS with --record
+025,c94f65c,rtl,bench,,,,,,,,check of the commands in the lead; mutants 30 of 30 and 20 of 20 (mutant 5 caught); not laid out
