@@ -872,6 +872,15 @@ Revision 0 also has these faults, and software can avoid each of them:
   it, every interval, so the request never completes. Keep tREFI well above
   the condition.
 
+Release 1.4's layouts have one more fault, which the RTL laid out in run 025
+mends. Both read 1 at REVISION. With REFRESH_EAGER set, a REFA can go out later
+than tPRE + tRP + 8 cycles after it falls due, because the refresh waits for a
+row opened for a request whose RD or WR the other direction's commands still
+hold back. The bench saw REFAs up to 133 cycles after due with tRTW 78 and
+tREFI 421, and 65 at the default timing with tREFI 602, against 62. Each still
+went out before the next REFA fell due. Software cannot avoid it under
+traffic.
+
 REFRESH_EAGER cost nothing measurable under the sustained workload when it
 was measured. In run 018 the bench's workload run was repeated on the main
 layout of revision 1 in metal, which lacked the five mends above, with CTRL
