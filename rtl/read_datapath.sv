@@ -77,6 +77,7 @@ module read_datapath
     logic [7:0]                 first_meta;
     logic [15:0]                field;
     logic                       low_clk;
+    logic                       meta_clk;
     logic                       high_clk;
     logic [127:0]               holding_low;
     logic [127:0]               holding_high;
@@ -142,6 +143,19 @@ module read_datapath
 
     always_ff @(posedge low_clk) begin
       holding_low <= rddata[side];
+    end
+
+    // Gate the metadata beat apart from the data beat
+    // Its flops stand at the rdmeta pins, well away from the rddata pins, and a shared gate put them more than
+    // 30 ps after the mean clock arrival on the short outline.
+    clock_gate u_meta_gate (
+      .clk         (clk),
+      .enable      (take_first | reset),
+      .test_enable (scan_en),
+      .gated_clk   (meta_clk)
+    );
+
+    always_ff @(posedge meta_clk) begin
       first_meta <= rdmeta[side];
     end
 
