@@ -87,3 +87,5 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 025,7d7f77f,main,signoff,49.6,,2.6,,0,10640.4,54.60,lead before each REFA; spare flop released for ECO delay cells; SIGNOFF PASS with --record; mutants 29 of 30 and 20 of 20
 025,7d7f77f,short,signoff,38.5,,2.4,,0,10657.0,58.53,lead before each REFA; flow clock check fails (port register 31.0 ps from mean at SS against 30); SIGNOFF PASS with --record
 025,c94f65c,rtl,bench,,,,,,,,check of the commands in the lead; mutants 30 of 30 and 20 of 20 (mutant 5 caught); not laid out
+026,356b306,main,signoff,33.3,,3.3,,0,10629.1,54.55,metadata beat on a clock gate of its own; flow clock check passes; SIGNOFF PASS with --record; mutants 30 of 30 and 20 of 20
+026,356b306,short,signoff,25.8,,3.9,,0,10619.5,58.38,metadata beat on a clock gate of its own; port registers 21.6 ps from the mean (flow, SS); SIGNOFF PASS with --record

@@ -6,19 +6,19 @@ lpddr6_mc,bench_read_command_cycles,6
 lpddr6_mc,bench_read_return_cycles,5
 lpddr6_mc,bench_sustained_bytes_per_cycle,18.061
 lpddr6_mc,bench_zeroed_write_bytes_per_cycle,26.641
-lpddr6_mc,cell_area_um2,10640.4
+lpddr6_mc,cell_area_um2,10629.1
 lpddr6_mc,core_area_um2,26765.3
 lpddr6_mc,die_area_um2,28512.9
-lpddr6_mc,excepted_endpoints,12566
+lpddr6_mc,excepted_endpoints,12584
 lpddr6_mc,exceptions,12
-lpddr6_mc,hold_slack_ns,0.002609
+lpddr6_mc,hold_slack_ns,0.003313
 lpddr6_mc,max_delays_ns,11.125
 lpddr6_mc,period_ns,1.125
-lpddr6_mc,power_mw,89.4913
-lpddr6_mc,setup_slack_ns,0.049586
-lpddr6_mc,synth_cells,63586
-lpddr6_mc,timed_endpoints,50925
-lpddr6_mc,wire_length_um,715894
+lpddr6_mc,power_mw,89.2064
+lpddr6_mc,setup_slack_ns,0.033329
+lpddr6_mc,synth_cells,63614
+lpddr6_mc,timed_endpoints,50930
+lpddr6_mc,wire_length_um,710383
 lpddr6_mc_rev1,bench_axi_peak_bytes_per_cycle,32
 lpddr6_mc_rev1,bench_cycles,30494
 lpddr6_mc_rev1,bench_peak_bytes_per_cycle,32
@@ -46,19 +46,19 @@ lpddr6_mc_short,bench_read_command_cycles,6
 lpddr6_mc_short,bench_read_return_cycles,5
 lpddr6_mc_short,bench_sustained_bytes_per_cycle,18.061
 lpddr6_mc_short,bench_zeroed_write_bytes_per_cycle,26.641
-lpddr6_mc_short,cell_area_um2,10657
+lpddr6_mc_short,cell_area_um2,10619.5
 lpddr6_mc_short,core_area_um2,24987.5
 lpddr6_mc_short,die_area_um2,26724.6
-lpddr6_mc_short,excepted_endpoints,12566
+lpddr6_mc_short,excepted_endpoints,12584
 lpddr6_mc_short,exceptions,12
-lpddr6_mc_short,hold_slack_ns,0.002377
+lpddr6_mc_short,hold_slack_ns,0.003919
 lpddr6_mc_short,max_delays_ns,11.125
 lpddr6_mc_short,period_ns,1.125
-lpddr6_mc_short,power_mw,89.2676
-lpddr6_mc_short,setup_slack_ns,0.038518
-lpddr6_mc_short,synth_cells,63586
-lpddr6_mc_short,timed_endpoints,50925
-lpddr6_mc_short,wire_length_um,715692
+lpddr6_mc_short,power_mw,89.4063
+lpddr6_mc_short,setup_slack_ns,0.025836
+lpddr6_mc_short,synth_cells,63614
+lpddr6_mc_short,timed_endpoints,50930
+lpddr6_mc_short,wire_length_um,713698
 lpddr6_mc_short_rev1,bench_axi_peak_bytes_per_cycle,32
 lpddr6_mc_short_rev1,bench_cycles,30494
 lpddr6_mc_short_rev1,bench_peak_bytes_per_cycle,32
