@@ -925,8 +925,11 @@ requests that no request has used yet, ahead of everything else:
   a read, the RD and MRL in flight and the unused rows opened for reads must
   number at most 5 together. It opens no row in the last tRCD + 3 cycles.
 
-Every row opened for a request has therefore had its RD or WR by the time the
-REFA falls due, so a refresh that is wanted then does not wait for one.
+With a tRCD of 1 or more, every row opened for a request has therefore had
+its RD or WR by the time the REFA falls due, so a refresh that is wanted then
+does not wait for one. With tRCD = 0, a row opened 4 cycles before the REFA
+falls due has its RD or WR after it, and a refresh that is wanted then waits
+for it.
 
 A refresh goes out as PREA, then REFA once every bank allows it. From the cycle in which the block decides to
 refresh until tRFC after the REFA, no other command goes to the subchannel.

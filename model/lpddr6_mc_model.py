@@ -489,7 +489,7 @@ class RefreshMonitor:
             self.violations.append(f"cycle {cycle}: REFA {-self.owed} ahead of the schedule")
 
         # Check the wait once settled, and the drain spacing before that
-        # A wait for unused rows counts against both bounds, since every row is used by the time its REFA falls due.
+        # A wait for unused rows counts against both bounds, since the lead before each REFA keeps that wait short.
         if self.eager and self.settled_since is not None:
             if due is not None and cycle - due > refresh_wait_bound(timing):
                 self.violations.append(f"cycle {cycle}: REFA due in cycle {due} waited "
