@@ -907,19 +907,18 @@ after its acceptance until both its bursts have been issued, and an error
 request never waits. Under traffic the REFA is put off, and a REFA is forced
 each time four are owed. A refresh never closes a row that the block opened
 for a request before one request has used it. From the cycle in which a
-refresh is wanted, the subchannel opens no row and issues only the RD or WR of
-such rows, and it decides to refresh once each of them has had one.
+refresh is wanted, the subchannel opens no row and issues only the first RD or
+WR of each such row, and it decides to refresh once each of them has had one.
 
 While REFRESH_EN is 1, each REFA has a lead, the last
 tRCD + tRTW + WL + tWTR + 2 × RL + 47 cycles before it falls due (110 with the
 defaults), in which the subchannel serves unused rows, the rows opened for
 requests that no request has used yet, ahead of everything else:
 
-* While an unused row exists, the subchannel issues no command but the RD or
-  WR of unused rows and the ACTs that the next rule allows. A RD or WR can
-  also go to a row whose first RD or WR went out two cycles before. It issues
-  no RD while a row opened for a write is unused, and no WR while the only
-  unused rows were opened for reads.
+* While an unused row exists, the subchannel issues no command but the first
+  RD or WR of each unused row and the ACTs that the next rule allows. It
+  issues no RD while a row opened for a write is unused, and no WR while the
+  only unused rows were opened for reads.
 * It opens a row only while no row opened for the other direction is unused,
   and only when the request's direction could issue its RD or WR at once. For
   a read, the RD and MRL in flight and the unused rows opened for reads must

@@ -389,6 +389,39 @@ These rules shape the command stream:
   subchannel issues nothing else. The interval count restarts when the value
   of tREFI changes.
 
+The lead before each REFA (interface, section Refresh) is sized for the
+longest wait of the rows that are unused when it starts. While a row is unused
+no PRE issues, so every ACT in the lead goes to a closed bank, and the rows to
+serve, those open at the start and those opened later, number at most 16, one
+a bank. Each takes exactly one RD or WR, because a row whose RD or WR stands in
+the DFI command register already counts as used for the readiness of the next
+pick. A new read row opens only while the reads in flight and the unused read
+rows number at most 5, so it never takes a place that another row needs, and a
+new row of either direction opens only while its direction could issue at once,
+so it adds no turnaround.
+
+Count cycles from the lead's first, in which the last ACT and the last RD before
+the lead have issued at the latest. Let k and u be the unused write and read
+rows (k + u <= 16), and T = max(tRCD, 5), the shortest ACT to RD or WR:
+
+* The WRs go first. The first issues by max(T, tRTW) + 1, a cycle going to the
+  data slot's phase, and the last by W = max(T, tRTW) + 2k - 1.
+* The RDs follow from S, which is max(W + WL + 2 + tWTR, RL + 3) if k >= 1 and
+  max(T, WL + 2 + tWTR, RL + 3) if k = 0. A place among the eight reads in
+  flight comes free RL + 3 cycles after its RD (two beats, the count and the
+  pick), so the reads in flight at the start leave every place free by RL + 3,
+  and the ninth and later RDs of the lead wait for the place of the RD eight
+  before them.
+* The last RD therefore issues by S + 1 + max(2 (u - 1), RL + 3 + 2 (u - 9)).
+
+With max(T, tRTW) <= tRCD + tRTW + 5, the largest of these cases is
+tRCD + tRTW + WL + tWTR + 37, tRCD + tRTW + WL + tWTR + RL + 24, 2 × RL + 21 or
+RL + 34, and for every RL of 2 or more each is at least 13 cycles inside the lead
+of tRCD + tRTW + WL + tWTR + 2 × RL + 47. The margin covers the readiness flops,
+which act a cycle after a condition changes. This bound is worked by hand from
+the scheduler's rules and is not machine-checked. Rows opened inside the lead
+have their own limit, the ACT ban in its last tRCD + 3 cycles.
+
 
 Throughput and queue depth
 ==========================

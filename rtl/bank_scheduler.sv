@@ -170,7 +170,10 @@ module bank_scheduler
   // Summarize bank readiness for the entries
   // The first vector answers for steps that use the open row or loaded tag (data, ACT, aperture), the second
   // for steps that replace them (PRE, MRL, MRW). While a refresh waits for unused rows, and in the lead before
-  // a refresh while a row is unused, only the data commands of those rows stay ready.
+  // a refresh while a row is unused, only the first RD or WR of each of those rows stays ready. The tracker
+  // marks a row used a cycle after its RD or WR leaves the DFI register, and the entries decide readiness a
+  // cycle before their pick, so a row whose RD or WR is in that register counts as used here. A second RD
+  // would otherwise take a place among the reads in flight that an unused row needs.
   logic [1:0]  refresh_hold;
   logic [1:0]  refresh_hold_open;
   logic [1:0]  refresh_lead;
@@ -178,10 +181,16 @@ module bank_scheduler
   logic [1:0]  rows_unused;
   logic [1:0]  guard;
   logic [31:0] hold_banks;
+  logic [31:0] used_now;
+
+  for (genvar bank = 0; bank < 32; bank++) begin : g_used_now
+    assign used_now[bank] = issue[bank / 16].command inside {CMD_RD, CMD_WR} && issue[bank / 16].bank == 4'(bank % 16);
+  end
 
   assign guard = refresh_lead_ready & rows_unused;
   assign hold_banks = {{16{refresh_hold[1] | guard[1]}}, {16{refresh_hold[0] | guard[0]}}};
-  assign bank_ready_a = next_ok & ((open & marks_valid & (held | ~hold_banks)) | (~open & ~load_pending & ~hold_banks));
+  assign bank_ready_a = next_ok & ((open & marks_valid & ((held & ~used_now) | ~hold_banks))
+                                   | (~open & ~load_pending & ~hold_banks));
   assign bank_ready_b = ~held & ~hold_banks & ((open & pre_ok) | (~open & next_ok & ~load_pending));
 
   // Run start-up and refresh
