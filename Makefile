@@ -14,7 +14,8 @@ BENCH_DIR := build/bench
 BENCH_PATCHES := eco/revision_1/bench.patch eco/revision_1/refresh_bench.patch \
 	$(addprefix tb/patches/,port_faults.patch precharge_wait.patch reset_outputs_high.patch uninlined_functions.patch \
 	write_read_choice.patch writes_oldest_first_and_line_key_chains.patch zeroing_waits_and_timer_loads.patch \
-	timing_write_old_rules.patch eager_refresh_unused_rows.patch refresh_lead_rules.patch)
+	timing_write_old_rules.patch eager_refresh_unused_rows.patch refresh_lead_rules.patch \
+	long_read_latency_lead.patch)
 
 # Stage rules of the team's tools
 include tools/flow.mk
