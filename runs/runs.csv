@@ -89,3 +89,6 @@ run,commit,outline,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 025,c94f65c,rtl,bench,,,,,,,,check of the commands in the lead; mutants 30 of 30 and 20 of 20 (mutant 5 caught); not laid out
 026,356b306,main,signoff,33.3,,3.3,,0,10629.1,54.55,metadata beat on a clock gate of its own; flow clock check passes; SIGNOFF PASS with --record; mutants 30 of 30 and 20 of 20
 026,356b306,short,signoff,25.8,,3.9,,0,10619.5,58.38,metadata beat on a clock gate of its own; port registers 21.6 ps from the mean (flow, SS); SIGNOFF PASS with --record
+027,2ccdb73,rtl,bench,,,,,,,,one RD or WR per unused row in the lead; long-RL case fails at 95f5893 and passes; mutants 30 of 30 and 20 of 20
+027,2ccdb73,main,signoff,29.2,,3.1,,0,10647.1,54.62,one RD or WR per unused row in the lead; SIGNOFF PASS with --record; flow port registers 17.1 ps from the mean
+027,2ccdb73,short,signoff,32.4,,3.5,,0,10641.1,58.46,one RD or WR per unused row in the lead; SIGNOFF PASS with --record; IR 1.95%
