@@ -872,7 +872,7 @@ Revision 0 also has these faults, and software can avoid each of them:
   it, every interval, so the request never completes. Keep tREFI well above
   the condition.
 
-Release 1.4's layouts have one more fault, which the RTL laid out in run 025
+Release 1.4's layouts have one more fault, which the RTL laid out in run 027
 mends. Both read 1 at REVISION. With REFRESH_EAGER set, a REFA can go out later
 than tPRE + tRP + 8 cycles after it falls due, because the refresh waits for a
 row opened for a request whose RD or WR the other direction's commands still
