@@ -27,7 +27,7 @@ due. That derivation is worked by hand and is not machine-checked.
 Bench
 -----
 
-``tb/patches/long_read_latency_lead.patch`` (commit 2ccdb73) adds the issue's stream to the refresh run at RL
+``tb/patches/long_read_latency_lead.patch`` (commit 2ccdb73) adds that stream to the refresh run at RL
 255 (eight rounds) and RL 200 (four rounds), started at offsets spread over tREFI, and checks for each REFA
 that every row opened before the lead had its RD or WR by due and that the REFA went out within
 tPRE + tRP + 8. On the RTL before the mend (commit 95f5893) the refresh run fails with 20 errors, among them::
